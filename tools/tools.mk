@@ -1,0 +1,45 @@
+# Tool invocations
+
+# Threads and the processors they are pinned to
+SYNTH_THREADS := 4
+PLACE_THREADS := 8
+SYNTH_CPUS ?= 0-3
+PLACE_CPUS ?= 4-11
+
+# Synthesis runs the project's script
+SYNTH = taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl
+
+# Layout runs one stage script and exits, failing on the first Tcl error
+LAYOUT = taskset -c $(PLACE_CPUS) laypnr -exit
+
+# Liberty files that name every cell of the layout netlists
+EQUIVALENCE_LIBS = $(foreach flavor,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavor)VT_SS_nldm_2*.lib*)) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Equivalence of the stitched netlist with the RTL: the reference leaves out scan_out, which only the
+# layout drives, and the netlist's copy turns scan_out into a wire; scan_en is held low
+define run_eqcheck
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(MACROS),--lib $(PLATFORM_DIR)/lib/NLDM/$(lib).lib) \
+	  --remove-port scan_out --findings $(1)/in/reference.found -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[19:0\] scan_out;/ wire [19:0] scan_out;/' $(2) > $(1)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	( echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, noc_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(PLACE_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json" ) > $(1)/job.yml
+	cd $(1) && taskset -c $(PLACE_CPUS) eqcheck --config job.yml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+comma := ,
