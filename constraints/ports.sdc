@@ -56,3 +56,7 @@ set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports sc
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$noc_outside -max [expr {0.25 * $noc_period}] [get_ports scan_en] -add_delay
 set_input_delay {*}$noc_outside -min 0 [get_ports scan_en] -add_delay
+
+# The tester changes scan_en only while both clocks are stopped, so each clock checks it against its own registers alone
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks noc_clk]
+set_false_path -from [get_clocks noc_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -1,0 +1,121 @@
+# Build of melksham_attn
+
+DESIGN := melksham_attn
+RTL_DIR ?= rtl
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(DESIGN)
+LOGS := $(BUILD)/logs
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+RTL_FILES = $(RTL_DIR)/attn_pkg.sv $(filter-out $(RTL_DIR)/attn_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+NETLIST := $(BUILD)/synth/synth.v
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk $(SDC_FILES)
+
+include tools/tools.mk
+
+export DESIGN PLATFORM_DIR
+export TOP := $(DESIGN)
+export BUILD_DIR := $(BUILD)
+export NETLIST
+export SYNTH_DIR := $(BUILD)/synth
+export SDC_FILE := constraints/melksham_attn.func.sdc
+export MACROS SYNTH_THREADS PLACE_THREADS
+export RTL_FILES
+
+.PHONY: all synth floorplan power scan global-place stitch place ci-flow eqcheck check-floorplan check-floorplan-fails clean FORCE
+
+all: place
+
+# Rewrite a stage's input sums only when their content changes, so that stages follow content, not dates
+define input_sums
+	@mkdir -p $(@D) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Run one layout stage script with its log
+define layout_stage
+	@echo "layout: $(1)"
+	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
+	@grep -h "^floorplan:\|^scan:\|^place:\|^check:" $(LOGS)/$(1).log || true
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(BUILD)/synth.sums: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) FORCE
+	$(input_sums)
+
+$(NETLIST): $(BUILD)/synth.sums
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	$(SYNTH) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep "cells\|registers\|slack" $(SYNTH_DIR)/results.txt
+
+# Layout stages, each from the checkpoint of the one before
+floorplan: $(BUILD)/floorplan.odb
+power: $(BUILD)/power.odb
+scan: $(BUILD)/scan.odb
+global-place: $(BUILD)/global_place.odb
+stitch: $(BUILD)/stitch.odb
+place: $(BUILD)/place.odb
+
+$(BUILD)/floorplan.sums: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sums
+	$(call layout_stage,floorplan)
+
+$(BUILD)/power.sums: $(BUILD)/floorplan.odb flow/power.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/power.odb: $(BUILD)/power.sums
+	$(call layout_stage,power)
+
+$(BUILD)/scan.sums: $(BUILD)/power.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/scan.odb: $(BUILD)/scan.sums
+	$(call layout_stage,scan)
+
+$(BUILD)/global_place.sums: $(BUILD)/scan.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/global_place.odb: $(BUILD)/global_place.sums
+	$(call layout_stage,global_place)
+
+$(BUILD)/stitch.sums: $(BUILD)/global_place.odb flow/stitch.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/stitch.odb: $(BUILD)/stitch.sums
+	$(call layout_stage,stitch)
+
+$(BUILD)/place.sums: $(BUILD)/stitch.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/place.odb: $(BUILD)/place.sums
+	$(call layout_stage,place)
+
+# Continuous integration: through global placement and scan stitching, then the checks
+ci-flow: $(BUILD)/checks.sums
+	$(call layout_stage,checks)
+	CHECK_STAGE=stitch $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || (grep "^check" $(LOGS)/check_floorplan.log; exit 1)
+	@grep "^check" $(LOGS)/check_floorplan.log
+
+$(BUILD)/checks.sums: $(BUILD)/stitch.odb flow/checks.tcl scripts/check_floorplan.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place.odb
+	CHECK_STAGE=place $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || (grep "^check" $(LOGS)/check_floorplan.log; exit 1)
+	@grep "^check" $(LOGS)/check_floorplan.log
+
+# The same check must fail on the stitched design with one K bank turned the wrong way
+check-floorplan-fails: $(BUILD)/stitch.odb
+	sed -e '/g_kbank\\\[1\\\].*fakeram7_256x256/s/) N ;/) FN ;/' $(BUILD)/stitch.def > $(BUILD)/bad_orientation.def
+	@grep -F "FN ;" $(BUILD)/bad_orientation.def | grep -F "g_kbank\\[1\\]"
+	if CHECK_DEF=$(BUILD)/bad_orientation.def $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fails.log 2>&1; then \
+	  echo "check-floorplan-fails: the check passed a turned bank"; exit 1; fi
+	@grep "FAIL" $(LOGS)/check_floorplan_fails.log
+
+# Equivalence of the last netlist of the continuous-integration flow with the RTL
+eqcheck: $(BUILD)/stitch.odb
+	$(call run_eqcheck,$(abspath $(realpath $(BUILD_ROOT))/$(DESIGN)/eqcheck),$(BUILD)/stitch.v)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,49 @@
+# Library loading shared by the stages
+
+proc read_libraries {} {
+  global platform_dir threshold_flavors driver_flavor macro_masters corner_libraries
+  define_corners {*}[dict keys $corner_libraries]
+  dict for {corner code} $corner_libraries {
+    set files {}
+    foreach flavor $threshold_flavors {
+      foreach group {SIMPLE AO OA INVBUF} {
+        lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${code}_nldm_*.lib.gz]
+      }
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_${code}_nldm_220123.lib
+    }
+    lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${driver_flavor}VT_${code}_nldm_*.lib.gz]
+    foreach macro $macro_masters {
+      lappend files $platform_dir/lib/NLDM/$macro.lib
+    }
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_lefs {} {
+  global platform_dir tech_lef threshold_flavors macro_masters
+  read_lef $tech_lef
+  foreach flavor $threshold_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+}
+
+proc load_stage {stage} {
+  global build_dir sdc_file platform_dir dont_use_cells thread_count
+  set_thread_count $thread_count
+  read_libraries
+  read_db $build_dir/$stage.odb
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}

@@ -1,0 +1,71 @@
+# Layout settings
+
+# Design and files
+set design melksham_attn
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set sdc_file constraints/melksham_attn.func.sdc
+set thread_count $::env(PLACE_THREADS)
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set threshold_flavors {L SL}
+set driver_flavor R
+set macro_masters {fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set corner_libraries {slow SS fast FF}
+set dont_use_cells {
+  *DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+}
+
+# Floorplan: core size
+set target_utilization 0.52
+set aspect_ratio 0.75
+set core_space 1.08
+set min_centre_band 96.0
+
+# Floorplan: macro rows and strips (netlist names may escape the brackets)
+set west_strip 40.0
+set bank_channel 14.0
+set bank_pattern(k) {g_kbank\\?\[([0-9]+)\\?\]}
+set bank_pattern(v) {g_vbank\\?\[([0-9]+)\\?\]}
+set pooled_pattern {u_pooled}
+set query_pattern {g_qbuf\\?\[([0-9]+)\\?\]}
+set fifo_pattern {u_noc_fifo}
+set query_gap 4.0
+set macro_row_halo 1.0
+
+# Floorplan: keep-out for the chip's monitor
+set keepout_size 24.0
+set keepout_halo 1.0
+set keepout_layers {M1 M2 M3 M4}
+
+# Floorplan: taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Floorplan: pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set strap(M5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap(M7) {width 0.544 spacing 0.2 pitch 10.8 offset 1.0}
+set grid_pin_layer M7
+set upper_cut_pitch 0.078
+
+# Scan
+set scan_twin {DFFHQN SDFH DFFLQN SDFL}
+set scan_inverter INVx2_ASAP7_75t_L
+set scan_buffer BUFx2_ASAP7_75t_L
+set noc_chain_clock noc_clk
+set core_chain_clock core_clk
+set core_chain_count 19
+
+# Placement
+set place_density 0.60
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set setup_margin 0
