@@ -52,6 +52,7 @@ $(NETLIST): $(BUILD)/synth.sums
 	@echo "synthesis: $(words $(RTL_FILES)) files"
 	$(SYNTH) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	@grep "cells\|registers\|slack" $(SYNTH_DIR)/results.txt
+	@cat $(SYNTH_DIR)/flavors.txt
 
 # Layout stages, each from the checkpoint of the one before
 floorplan: $(BUILD)/floorplan.odb

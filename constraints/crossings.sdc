@@ -9,8 +9,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}
 # No hold check on an asynchronous input, because the synchronizer absorbs any arrival time
 set_false_path -hold -from [get_ports {core_rst_n noc_rst_n}]
 
-# Synchronizer first stages
-set sync_inputs [get_cells -hierarchical *meta_q*]
+# Data inputs of the synchronizer first stages; their scan inputs keep the ordinary checks
+set sync_inputs [get_pins *meta_q*/D]
 
 # The Gray write pointer changes one bit at a time, so skew under one NoC period keeps the core's copy within one step
 set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical *wr_gray_q*] -to $sync_inputs

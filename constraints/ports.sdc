@@ -57,6 +57,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$noc_outside -max [expr {0.25 * $noc_period}] [get_ports scan_en] -add_delay
 set_input_delay {*}$noc_outside -min 0 [get_ports scan_en] -add_delay
 
-# The tester changes scan_en only while both clocks are stopped, so each clock checks it against its own registers alone
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks noc_clk]
-set_false_path -from [get_clocks noc_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Bound scan_en into the other clock's registers like a crossing, because the tester changes it only while both clocks are stopped
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks noc_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks noc_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# No hold check on scan_en into the other clock's registers, for the same reason
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks noc_clk]
+set_false_path -hold -from [get_clocks noc_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

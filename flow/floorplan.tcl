@@ -3,19 +3,22 @@
 source flow/settings.tcl
 source flow/common.tcl
 
+# Find the macros of one master whose names match, keyed by the index in the name
 proc find_macros {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master} continue
-    if {[regexp $pattern [$inst getName] -> index]} {
-      dict set found $index $inst
-    } elseif {[regexp $pattern [$inst getName]]} {
-      dict set found 0 $inst
-    }
+    if {![regexp $pattern [$inst getName] -> index]} continue
+    if {$index eq ""} { set index 0 }
+    dict set found $index $inst
+  }
+  if {![dict size $found]} {
+    error "floorplan: no $master matches $pattern"
   }
   return $found
 }
 
+# List port names with their bits in ascending order
 proc port_names {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]
 }
@@ -37,6 +40,7 @@ proc place_inside {inst x y orientation} {
   error "floorplan: [$inst getName] does not fit inside the core"
 }
 
+# Width and height of a master in microns
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -67,10 +71,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization at 4:3, but never narrower than the bank rows
+# Size the core for the target utilization at 4:3, but never narrower than the bank rows.
+# The macros take 46,890 um2, so about 7,500 um2 of cells at 52% give a core of about 373 x 280 um.
 lassign [master_size fakeram7_256x256] bank_width bank_height
-set site_width 0.054
-set row_height 0.270
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
 set bank_rows_width [expr {$west_strip + 4 * (2 * $bank_width + $bank_channel)}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {max(sqrt($core_area / $aspect_ratio), $bank_rows_width + $west_strip / 4)}]
@@ -85,7 +94,7 @@ puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um,
 # Make the die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_space $core_space [expr {$core_space + $core_width}] [expr {$core_space + $core_height}]] \
-  -site asap7sc7p5t
+  -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 set core_left $core_space
 set core_bottom $core_space
@@ -125,7 +134,7 @@ set keepout_box [list \
   [expr {round(($keepout_x - $keepout_size / 2) / $site_width) * $site_width}] \
   [expr {round(($keepout_y - $keepout_size / 2) / $row_height) * $row_height}]]
 lappend keepout_box [expr {[lindex $keepout_box 0] + $keepout_size}] [expr {[lindex $keepout_box 1] + $keepout_size}]
-puts "floorplan: keep-out [join $keepout_box { }]"
+puts "floorplan: keep-out [join [lmap value $keepout_box {format %.3f $value}] { }] um"
 
 # Place the pooled-key macro on the east edge at mid-height, pins facing the scorer
 lassign [master_size fakeram_256x128] pooled_width pooled_height

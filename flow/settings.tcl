@@ -19,6 +19,7 @@ set dont_use_cells {
 }
 
 # Floorplan: core size
+set site_name asap7sc7p5t
 set target_utilization 0.52
 set aspect_ratio 0.75
 set core_space 1.08

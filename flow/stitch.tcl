@@ -88,7 +88,6 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
 }
 
 # Link each chain from scan_in through the flops' inverting outputs to scan_out
-set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops {}
@@ -114,6 +113,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
   # Drive scan_out through a new buffer in place of the tie-off
   set scan_out_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  if {[llength [$scan_out_net getBTerms]] > 1} {
+    error "scan: scan_out\[$chain\] shares its net with another port"
+  }
   foreach iterm [$scan_out_net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
