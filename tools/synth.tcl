@@ -56,3 +56,20 @@ report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
 write_netlist $out/synth.v
+
+# Count the cells by threshold flavor; SLVT may take at most a quarter
+set usage [open $out/cells.txt]
+set cells 0
+set slvt 0
+while {[gets $usage line] >= 0} {
+  if {[regexp {^\s+([0-9]+)\s+[0-9.]+\s+\S+_ASAP7_75t_(\w+)$} $line -> count flavor]} {
+    incr cells $count
+    if {$flavor eq "SL"} { incr slvt $count }
+  }
+}
+close $usage
+set share [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]
+puts "synthesis: $cells cells, $slvt SLVT ($share%)"
+set flavors [open $out/flavors.txt w]
+puts $flavors "cells $cells\nslvt $slvt\nslvt_percent $share"
+close $flavors
