@@ -92,7 +92,8 @@ FP32 operations round to nearest even and flush subnormals to zero:
   usual infinity.
 
 A BF16 x FP8 product is exact before these rules apply, since the
-significands have 8 and 4 bits. An FP8 NaN makes the product NaN.
+significands have 8 and 4 bits. An FP8 NaN makes the product NaN. A zero
+product takes the exclusive OR of the operands' signs.
 
 Conversion of FP32 to BF16 rounds the low 16 bits to nearest even.
 
@@ -158,7 +159,8 @@ block in token order. For each token that is not masked:
 4. ``y = s x LOG2E`` with LOG2E = 0x3FB8AA3B.
 5. ``Y`` is ``y x 65536`` truncated toward zero to an integer, limited to
    ``[-2^31, 32767 x 65536]``. A NaN ``y`` gives ``-2^31``. A NaN ``y``
-   or a limited value sets the head's SCORE_CLAMPED flag.
+   or a limited value sets the head's SCORE_CLAMPED flag. Only token
+   scores set the flag, never the end-of-head conversion below.
 6. ``c = ceil(Y / 65536)``, a 16-bit signed integer.
 
 The running max ``m`` starts at -infinity. A token replaces it when its
@@ -232,7 +234,8 @@ Group flow
    been scored, so a new group's sum never replaces one that is still to
    be scored.
 2. The group waits until the committed count reaches the count in its
-   header, then takes its snapshot between two pooled-key rewrites. The
+   header. Its snapshot is the committed count in the cycle its scoring
+   starts, which falls between two pooled-key rewrites. The
    scorer reads the pooled words of blocks below the snapshot, four
    cycles a block, and streams the scores into the selector. No token is
    committed while the scorer reads.
