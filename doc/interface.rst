@@ -124,7 +124,8 @@ into a group's context when its query header is accepted and are
 reported in each of its result headers. A flag set by an earlier packet
 on ``tc_in`` is always seen by a later group. A KV_OVERFLOW is seen by a
 group whose header is accepted 1,000 or more core cycles after the
-dropped token's last beat was taken, with no beat taken in between.
+dropped token's last beat was taken on ``noc_kv``, with no ``noc_kv`` beat
+taken in between.
 
 Result beats
 ------------
@@ -174,8 +175,10 @@ Snapshots and masking
 ---------------------
 
 A query group waits until the committed count reaches its header's count.
-It then takes its snapshot, the committed count at that cycle, which can
-be higher than the header's count when appends are still arriving. The
+Its snapshot is the committed count in the cycle its scoring starts,
+which can be later than the end of the wait while an earlier group still
+holds the lanes, and can be higher than the header's count when appends
+are still arriving. The
 snapshot is reported in every result header of the group. The group sees
 exactly the tokens below its snapshot: blocks ``0`` to
 ``ceil(snapshot / 16) - 1`` are scored, and tokens at or above the
@@ -197,14 +200,16 @@ Appends against a waiting group              The snapshot is the count at the cy
 KV clear against earlier groups              The clear waits until every earlier group has
                                              made its last bank read, then takes effect
                                              between two tokens. ``tc_in_ready`` is low until
-                                             then. Earlier groups see the old cache.
+                                             it has taken effect. Earlier groups see the
+                                             old cache.
 KV clear against appends                     The clear falls between two tokens. Tokens
                                              committed before it are gone, and the next
                                              token committed is token 0. Which tokens that
                                              arrive during the wait fall before it is free.
 Configuration write against groups           Takes effect for groups whose header comes later.
 POOL_SHIFT write with tokens cached          Dropped, POOL_SHIFT_DROPPED set.
-Query header with both query buffers in use  ``tc_in_ready`` is low until a buffer is free.
+Query header with both query buffers in use  ``tc_in_ready`` is low until a buffer is free,
+                                             and the packets behind the header wait too.
 NoC FIFO full                                ``noc_kv_ready`` is low. No beat is lost.
 NoC FIFO empty                               The core side waits. A token is never committed
                                              from part of its beats.
@@ -221,7 +226,9 @@ Each domain has its own reset. Either reset may be asserted at any time,
 for at least four cycles of its own clock, and the other clock keeps
 running.
 
-A core reset clears the KV cache (committed count 0), the pooled-key
+A core reset returns the packet decoder to expect a header, so the rest
+of a packet cut by the reset is decoded as new packets. It clears the KV
+cache (committed count 0), the pooled-key
 sums, the configuration registers to their reset values, the sticky
 flags, both query buffers and every group in flight. Result beats of a
 group that was in flight stop at a head boundary or at the reset, and
