@@ -89,18 +89,22 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_space}]
 set die_height [expr {$core_height + 2 * $core_space}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]%"
+puts "floorplan: core of [format %.3f $core_width] x [format %.3f $core_height] um for utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]%"
 
 # Make the die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_space $core_space [expr {$core_space + $core_width}] [expr {$core_space + $core_height}]] \
   -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
-set core_left $core_space
-set core_bottom $core_space
-set core_right [expr {$core_space + $core_width}]
-set core_top [expr {$core_space + $core_height}]
-set core_middle [expr {$core_bottom + $core_height / 2}]
+
+# Take the core's edges as the rows made them
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+puts "floorplan: core [format %.3f $core_left] [format %.3f $core_bottom] [format %.3f $core_right] [format %.3f $core_top] um"
 
 # Place the K banks along the north edge as facing pairs, pins toward the pair's channel
 set pair_width [expr {2 * $bank_width + $bank_channel}]
@@ -128,8 +132,9 @@ dict for {index inst} [find_macros fakeram7_256x256 $bank_pattern(v)] {
 }
 
 # Place the keep-out a third of the die in from the east edge at mid-height
-set keepout_x [expr {$die_width * 2.0 / 3.0}]
-set keepout_y [expr {$die_height / 2.0}]
+set die [$block getDieArea]
+set keepout_x [expr {[$die dx] * 2.0 / 3.0 / $dbu}]
+set keepout_y [expr {[$die dy] / 2.0 / $dbu}]
 set keepout_box [list \
   [expr {round(($keepout_x - $keepout_size / 2) / $site_width) * $site_width}] \
   [expr {round(($keepout_y - $keepout_size / 2) / $row_height) * $row_height}]]

@@ -113,7 +113,9 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
-        set layers [list [[$wire getBlockVia] getBottomLayer] [[$wire getBlockVia] getTopLayer]]
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} { set via [$wire getTechVia] }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
       } else {
         set layers [list [$wire getTechLayer]]
       }
