@@ -23,7 +23,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: all synth floorplan power scan global-place stitch place ci-flow eqcheck check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan power scan global-place stitch place ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
 
@@ -113,6 +113,10 @@ check-floorplan-fails: $(BUILD)/stitch.odb
 	if CHECK_DEF=$(BUILD)/bad_orientation.def $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fails.log 2>&1; then \
 	  echo "check-floorplan-fails: the check passed a turned bank"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_floorplan_fails.log
+
+# Sign-off of the constraints and taps on the placed design
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
 
 # Equivalence of the last netlist of the continuous-integration flow with the RTL
 eqcheck: $(BUILD)/stitch.odb

@@ -1,5 +1,6 @@
-# Library loading shared by the stages
+# Shared stage procedures
 
+# Read the Liberty of both corners; the macros' typical views serve in each
 proc read_libraries {} {
   global platform_dir threshold_flavors driver_flavor macro_masters corner_libraries
   define_corners {*}[dict keys $corner_libraries]
@@ -21,6 +22,7 @@ proc read_libraries {} {
   }
 }
 
+# Read the technology, cell and macro LEF
 proc read_lefs {} {
   global platform_dir tech_lef threshold_flavors macro_masters
   read_lef $tech_lef
@@ -32,6 +34,7 @@ proc read_lefs {} {
   }
 }
 
+# Load the checkpoint of a stage with its libraries, constraints and wire values
 proc load_stage {stage} {
   global build_dir sdc_file platform_dir dont_use_cells thread_count
   set_thread_count $thread_count
@@ -42,6 +45,7 @@ proc load_stage {stage} {
   set_dont_use $dont_use_cells
 }
 
+# Save a stage as a database for the next stage and as a DEF for other tools
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -205,7 +205,18 @@ foreach layer_name $keepout_layers {
     [expr {round($keepout_right * $dbu)}] [expr {round($keepout_top * $dbu)}]
 }
 
-# Place the pins: tensor-core streams west, NoC north-west, scan south-west, in data-flow order
+# Place the pins: tensor-core streams west, NoC north-west, scan south-west, in data-flow order.
+# The west edge beside the query buffers and the NoC FIFO stays free of pins, which could not route past them.
+set query_top 0
+set query_bottom $core_top
+dict for {index inst} [find_macros fakeregfile_128x64 $query_pattern] {
+  set query_top [expr {max($query_top, double([[$inst getBBox] yMax]) / $dbu)}]
+  set query_bottom [expr {min($query_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+}
+dict for {index inst} [find_macros fakeregfile_64x64 $fifo_pattern] {
+  set fifo_bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
+  set fifo_right [expr {double([[$inst getBBox] xMax]) / $dbu}]
+}
 set strip_right [expr {$core_left + $west_strip - 2}]
 set tc_in_pins [concat tc_in_valid tc_in_ready [port_names tc_in_data*]]
 set tc_out_pins [concat tc_out_valid tc_out_ready [port_names tc_out_data*]]
@@ -214,12 +225,13 @@ set scan_pins scan_en
 foreach port [port_names scan_in*] {
   lappend scan_pins $port [string map {scan_in scan_out} $port]
 }
-set_io_pin_constraint -pin_names $tc_in_pins -region left:[expr {$core_middle + 6}]-[expr {$core_top - 2}] -group -order
-set_io_pin_constraint -pin_names {core_clk core_rst_n} -region left:[expr {$core_middle - 4}]-[expr {$core_middle + 4}] -group -order
-set_io_pin_constraint -pin_names $tc_out_pins -region left:[expr {$core_bottom + 2}]-[expr {$core_middle - 6}] -group -order
-set_io_pin_constraint -pin_names $noc_pins -region top:[expr {$core_left + 2}]-$strip_right -group -order
+set_io_pin_constraint -pin_names {core_clk core_rst_n} -region left:[expr {$query_top + 2}]-[expr {$query_top + 6}] -group -order
+set_io_pin_constraint -pin_names $tc_in_pins -region left:[expr {$query_top + 8}]-[expr {$fifo_bottom - 2}] -group -order
+set_io_pin_constraint -pin_names $tc_out_pins -region left:[expr {$core_bottom + 2}]-[expr {$query_bottom - 2}] -group -order
+set_io_pin_constraint -pin_names $noc_pins -region top:[expr {$fifo_right + 2}]-$strip_right -group -order
 set_io_pin_constraint -pin_names $scan_pins -region bottom:[expr {$core_left + 2}]-$strip_right -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
+write_pin_placement $build_dir/pin_order.tcl
 
 # Save the floorplan
 save_stage floorplan

@@ -14,6 +14,8 @@ set threshold_flavors {L SL}
 set driver_flavor R
 set macro_masters {fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 set corner_libraries {slow SS fast FF}
+
+# Bar flops without a scan twin, latches and the platform's weak cells; RVT serves only as the port driver
 set dont_use_cells {
   *DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 }
@@ -48,6 +50,7 @@ set tap_distance 25
 # Floorplan: pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_spacing 0.24
 
 # Power grid
 set rail_width 0.018
