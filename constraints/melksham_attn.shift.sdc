@@ -8,7 +8,7 @@ create_clock -name noc_clk -period $noc_period [get_ports noc_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk noc_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk noc_clk}]
 
-# Hold every scan flop on its scan input. This also closes the clock gates and the macro enables.
+# Select the scan input of every flop; this also opens every clock gate and holds the macro enables low
 set_case_analysis 1 [get_ports scan_en]
 
 # Ports and crossings

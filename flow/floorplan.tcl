@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for the target utilization at 4:3, but never narrower than the bank rows.
-# The macros take 46,890 um2, so about 7,500 um2 of cells at 52% give a core of about 373 x 280 um.
+# The macros take 46,890 um2; with the 10,500 um2 of cells of the first synthesis at 8 lanes, 52% gives
+# a core of about 384 x 288 um, which leaves a centre band of about 120 um between the bank rows.
 lassign [master_size fakeram7_256x256] bank_width bank_height
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
