@@ -23,7 +23,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: all synth floorplan power scan global-place stitch place ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan power scan global-place stitch place cts global-route route final signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
 
@@ -38,7 +38,7 @@ endef
 define layout_stage
 	@echo "layout: $(1)"
 	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
-	@grep -h "^floorplan:\|^scan:\|^place:\|^check:" $(LOGS)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:\|^check:" $(LOGS)/$(1).log || true
 endef
 
 # Synthesis
@@ -91,6 +91,59 @@ $(BUILD)/place.sums: $(BUILD)/stitch.odb flow/place.tcl $(FLOW_COMMON) FORCE
 	$(input_sums)
 $(BUILD)/place.odb: $(BUILD)/place.sums
 	$(call layout_stage,place)
+
+cts: $(BUILD)/cts.odb
+global-route: $(BUILD)/global_route.odb
+route: $(BUILD)/route.odb
+
+$(BUILD)/cts.sums: $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/cts.odb: $(BUILD)/cts.sums
+	$(call layout_stage,cts)
+
+$(BUILD)/global_route.sums: $(BUILD)/cts.odb flow/global_route.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/global_route.odb: $(BUILD)/global_route.sums
+	$(call layout_stage,global_route)
+
+$(BUILD)/route.sums: $(BUILD)/global_route.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/route.odb: $(BUILD)/route.sums
+	$(call layout_stage,route)
+
+# Final database, GDS and hand-off views
+FINAL := $(BUILD)/final
+KLAYOUT ?= klayout
+MODEL_CORNERS := slow typical fast
+CELL_GDS = $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+final: $(FINAL)/final.gds
+
+$(BUILD)/final.sums: $(BUILD)/route.odb flow/final.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+	$(input_sums)
+
+# The macros ship without layouts, so their cells stay empty in the GDS
+$(FINAL)/final.gds: $(BUILD)/final.sums
+	@mkdir -p $(FINAL)/views
+	$(call layout_stage,final)
+	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$file > $(FINAL)/views/$$(basename $$file); done
+	for corner in $(MODEL_CORNERS); do \
+	  MODEL_CORNER=$$corner $(LAYOUT) flow/timing_model.tcl > $(LOGS)/timing_model_$$corner.log 2>&1 || { tail -20 $(LOGS)/timing_model_$$corner.log; exit 1; }; \
+	done
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FINAL)/final.def -rd top=$(DESIGN) \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fake.*' -rd out=$(FINAL)/final.gds > $(LOGS)/merge_gds.log 2>&1 || (tail -20 $(LOGS)/merge_gds.log; exit 1)
+	@grep "^merge_gds:" $(LOGS)/merge_gds.log
+
+# Whole sign-off from the checkout: GDS, the sign-off command and the project's own checks
+signoff: $(FINAL)/final.gds check-floorplan check-slvt
+	signoff run signoff/$(DESIGN).toml
+
+# SLVT share of the routed netlist
+check-slvt: $(FINAL)/final.gds
+	python3 scripts/slvt_share.py $(FINAL)/$(DESIGN).v
 
 # Continuous integration: through global placement and scan stitching, then the checks
 ci-flow: $(BUILD)/checks.sums

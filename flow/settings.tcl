@@ -73,3 +73,24 @@ set place_density 0.60
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_gate_buffer BUFx4_ASAP7_75t_L
+set macro_clock_driver BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_window 20
+set macro_clock_rounds 8
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set route_time_limit 5400
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $platform_dir/rcx_patterns.rules

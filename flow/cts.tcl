@@ -1,0 +1,215 @@
+# Clock trees, then setup and hold repair
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/reports.tcl
+
+# Follow a clock net back through buffers to its port; empty where a gate lies on the way
+proc buffered_from_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Find the instance that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Read the late arrival of a clock's rising edge at a pin, less the edge's time
+proc pin_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts: no arrival of $clock at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Read the placement
+load_stage place
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Estimate clock wires on M5, which the tree is routed on, not at the platform's mean of all layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macros' clock pins off the clock nets, so that the tree builder does not give them a tree of their own
+set clock_ports {core_clk noc_clk}
+set clock_nets {}
+foreach port $clock_ports {
+  dict set clock_nets [[$block findBTerm $port] getNet] $port
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $clock_nets $net]} continue
+    lappend macro_clock_pins [list $iterm [dict get $clock_nets $net]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
+
+# Give every clock gate that drives registers a buffer of its own, so that its group has a tree that the builder balances
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {!$registers} continue
+  set name [$inst getName]
+  insert_buffer -buffer_cell $clock_gate_buffer -net [$net getName] -buffer_name ${name}_gclk_buffer -net_name ${name}_gclk
+  incr gate_buffers
+}
+puts "cts: $gate_buffers clock gates got a buffer for their registers"
+
+# Build the trees of both clocks with bounded skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_inverters
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match *_gclk_buffer* [$inst getName]]} { incr kept }
+}
+puts "cts: $kept clock gate buffers stand in the tree"
+
+# Find the leaf nets that buffers alone drive from each clock port, with their drivers' places
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$driver eq "" || !$sinks || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set port [buffered_from_port $net]
+  if {$port eq ""} continue
+  lassign [$driver getLocation] x y
+  dict lappend leaves $port [list $net $x $y]
+}
+
+# Hang each macro clock pin on the nearest leaf net of its clock, through a driver of its own at the pin,
+# because a macro clock pin loads the net like fifty register clock pins
+foreach pin $macro_clock_pins {
+  lassign $pin iterm port
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
+  set best ""
+  set best_distance ""
+  foreach leaf [dict get $leaves $port] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set index [regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell $macro_clock_driver -load_pins [get_pins $name] -buffer_name ${index}_clock_driver -net_name ${index}_clock \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement
+
+# Read the constraints again, so that the port budgets count from the tree's mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Bring each macro's clock within a window of its registers' mean arrival: a late driver moves up the tree
+# to the net that feeds its leaf, and an early one gets a delay buffer.
+# The leaf nets also feed clock gates, which the registers behind them follow by the gate and its buffer.
+set means {}
+foreach port $clock_ports {
+  set pins [dict get [::clock_arrival::sinks $port] slow]
+  dict set means $port [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+}
+set macro_buffers 0
+set macro_moves 0
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+  set changed 0
+  foreach pin $macro_clock_pins {
+    lassign $pin iterm port
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set index [regsub -all {[^A-Za-z0-9]+} $name _]
+    set arrival [pin_arrival [get_pins $name] slow $port]
+    set mean [dict get $means $port]
+    if {$arrival > $mean + $macro_clock_window} {
+      set input [[net_driver [$iterm getNet]] findITerm A]
+      while {[string match *_clock_delay* [[$input getInst] getName]]} {
+        set input [[net_driver [$input getNet]] findITerm A]
+      }
+      set leaf_driver [net_driver [$input getNet]]
+      if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+      set parent [[$leaf_driver findITerm A] getNet]
+      if {[buffered_from_port $parent] eq ""} continue
+      $input disconnect
+      $input connect $parent
+      incr macro_moves
+      incr changed
+    } elseif {$arrival < $mean - $macro_clock_window} {
+      insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name] -buffer_name ${index}_clock_delay -net_name ${index}_clock_delayed
+      incr macro_buffers
+      incr changed
+    }
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach pin $macro_clock_pins {
+  lassign $pin iterm port
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts [format "cts: %s clocked at %.1f ps, registers' mean %.1f ps" $name [pin_arrival [get_pins $name] slow $port] [dict get $means $port]]
+}
+puts "cts: $macro_moves moves up the tree and $macro_buffers delay buffers for the macro clocks"
+
+# Report the tree
+report_clock_skew
+report_stage_timing cts tree
+report_port_skew cts
+
+# Repair setup, then hold at both corners with a margin over the hold uncertainty
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+report_hold_ends cts
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement
+
+# Report timing, skew and cells
+estimate_parasitics -placement
+report_stage_timing cts repaired
+report_port_skew cts
+report_cell_count cts
+
+# Save the tree
+save_stage cts
