@@ -1,0 +1,170 @@
+#!/bin/bash
+# Top-level testbench runner
+
+set -u -o pipefail
+
+usage() {
+  cat <<'TEXT'
+Usage: tests/run_bench.sh [--selftest] [NAME ...]
+
+Builds the top-level testbench with Verilator under build/bench/ and runs
+the cases tests/cases/NAME.txt (all of them when no NAME is given).
+--selftest instead runs one case (NAME, default first_group), which must
+pass, and then two spoiled copies of it, one with a bit flipped in its
+first expected beat and one without its last expected beat. It passes when
+the bench fails both copies for those reasons.
+TEXT
+}
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 2
+
+build=build/bench
+binary=$build/obj/melksham_attn_tb
+period_ns=1.176
+selftest=0
+names=()
+
+for argument in "$@"; do
+  case "$argument" in
+    --selftest) selftest=1 ;;
+    -h|--help) usage; exit 0 ;;
+    -*) echo "unknown option $argument"; usage; exit 2 ;;
+    *) names+=("$argument") ;;
+  esac
+done
+
+# Build the bench once
+mkdir -p "$build"
+files=(rtl/attn_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/attn_pkg.sv ] || files+=("$file")
+done
+files+=(macros/*.v tb/*.sv)
+
+echo "building the testbench in $build/obj (log $build/verilator.log)"
+start=$EPOCHREALTIME
+if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+     --top-module melksham_attn_tb --Mdir "$build/obj" -o melksham_attn_tb \
+     "${files[@]}" > "$build/verilator.log" 2>&1; then
+  grep -m 20 '%Error' "$build/verilator.log"
+  echo "build failed"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+printf 'built in %.1f s\n' "$(echo "$EPOCHREALTIME - $start" | bc)"
+
+passed=0
+failed=0
+
+# Run one case from a root folder, leaving its verdict in $verdict
+run_case() {
+  local name=$1 folder=$2 log=$3
+  local begin=$EPOCHREALTIME
+  (cd "$folder" && "$root/$binary" +test="$name" +period_ns=$period_ns) > "$log" 2>&1
+  local status=$?
+  seconds=$(echo "$EPOCHREALTIME - $begin" | bc)
+
+  # Skip the simulator's own closing report, whose lines start with "- "
+  local last
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+  fi
+}
+
+# Show the first error of a failed run
+show_error() {
+  grep -v '^- ' "$1" | sed -n '/ERROR/,$p' | head -n 16 | sed 's/^/    /'
+}
+
+if [ $selftest -eq 0 ]; then
+  if [ ${#names[@]} -eq 0 ]; then
+    for file in tests/cases/*.txt; do
+      [ -e "$file" ] && names+=("$(basename "$file" .txt)")
+    done
+  fi
+  if [ ${#names[@]} -eq 0 ]; then
+    echo "no case files in tests/cases"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+
+  total=$EPOCHREALTIME
+  for name in "${names[@]}"; do
+    log=$build/$name.log
+    if [ ! -f "tests/cases/$name.txt" ]; then
+      echo "FAIL  $name  (no tests/cases/$name.txt)"
+      failed=$((failed + 1))
+      continue
+    fi
+    run_case "$name" . "$log"
+    printf '%s  %-16s %6.2f s  %s\n' "$verdict" "$name" "$seconds" "$log"
+    if [ $verdict = PASS ]; then
+      passed=$((passed + 1))
+    else
+      show_error "$log"
+      failed=$((failed + 1))
+    fi
+  done
+  printf 'all runs %.1f s\n' "$(echo "$EPOCHREALTIME - $total" | bc)"
+else
+  base=${names[0]:-first_group}
+  if [ ! -f "tests/cases/$base.txt" ]; then
+    echo "no tests/cases/$base.txt to spoil"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+
+  # Spoil copies of the case in a root folder of their own
+  folder=$build/selftest
+  mkdir -p "$folder/tests/cases"
+  flipped=${base}_flipped
+  dropped=${base}_dropped
+
+  # Flip bit 0 of the first expected beat in every alternative
+  awk '
+    !done && $1 == "E" {
+      for (i = 2; i <= NF; i++) {
+        digit = index("0123456789abcdef", tolower(substr($i, length($i), 1))) - 1
+        digit = (digit % 2 == 0) ? digit + 1 : digit - 1
+        $i = substr($i, 1, length($i) - 1) substr("0123456789abcdef", digit + 1, 1)
+      }
+      done = 1
+    }
+    { print }' "tests/cases/$base.txt" > "$folder/tests/cases/$flipped.txt"
+
+  # Drop the last expected beat
+  last_line=$(grep -n '^E ' "tests/cases/$base.txt" | tail -n 1 | cut -d: -f1)
+  sed "${last_line}d" "tests/cases/$base.txt" > "$folder/tests/cases/$dropped.txt"
+
+  # The spoiled copies prove something only when the case itself passes
+  run_case "$base" . "$build/$base.log"
+  printf '%s  %-24s %6.2f s  unspoiled case\n' "$verdict" "$base" "$seconds"
+  if [ $verdict = FAIL ]; then
+    show_error "$build/$base.log"
+    echo "the self-test needs a case that passes"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+
+  for spoiled in "$flipped:matches no live alternative" "$dropped:unexpected tc_out beat"; do
+    name=${spoiled%%:*}
+    message=${spoiled#*:}
+    log=$build/selftest/$name.log
+    run_case "$name" "$folder" "$log"
+    if [ $verdict = FAIL ] && grep -q "$message" "$log"; then
+      printf 'PASS  %-24s bench failed as it must (%s)\n' "$name" "$message"
+      passed=$((passed + 1))
+    else
+      printf 'FAIL  %-24s bench gave %s without "%s", see %s\n' "$name" "$verdict" "$message" "$log"
+      show_error "$log"
+      failed=$((failed + 1))
+    fi
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
