@@ -43,3 +43,9 @@ define run_eqcheck
 	cd $(1) && taskset -c $(PLACE_CPUS) eqcheck --config job.yml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 comma := ,
+
+# Simulation of netlists from X and of the RTL in four states
+SIM_THREADS := 4
+SIM_CPUS ?= 11-14
+SIM_NETLIST = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps
+SIM_FOURSTATE = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
