@@ -175,5 +175,14 @@ early: $(BUILD)/place.odb
 eqcheck: $(BUILD)/stitch.odb
 	$(call run_eqcheck,$(abspath $(realpath $(BUILD_ROOT))/$(DESIGN)/eqcheck),$(BUILD)/stitch.v)
 
+# Scan shift of the stitched netlist and four-state runs of the RTL
+.PHONY: scan-shift fourstate
+
+scan-shift: $(BUILD)/stitch.odb
+	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains.txt $(BUILD)/stitch.v
+
+fourstate:
+	SIM_FOURSTATE="$(SIM_FOURSTATE)" tests/run_fourstate.sh
+
 clean:
 	rm -rf $(BUILD)
