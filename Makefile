@@ -23,7 +23,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: all synth floorplan power scan global-place stitch place cts global-route route final signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
 
@@ -106,7 +106,7 @@ $(BUILD)/global_route.sums: $(BUILD)/cts.odb flow/global_route.tcl flow/reports.
 $(BUILD)/global_route.odb: $(BUILD)/global_route.sums
 	$(call layout_stage,global_route)
 
-$(BUILD)/route.sums: $(BUILD)/global_route.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/route.sums: $(BUILD)/global_route.odb flow/route.tcl flow/reports.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_COMMON) FORCE
 	$(input_sums)
 $(BUILD)/route.odb: $(BUILD)/route.sums
 	$(call layout_stage,route)
@@ -136,6 +136,10 @@ $(FINAL)/final.gds: $(BUILD)/final.sums
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" \
 	  -rd allow_empty='fake.*' -rd out=$(FINAL)/final.gds > $(LOGS)/merge_gds.log 2>&1 || (tail -20 $(LOGS)/merge_gds.log; exit 1)
 	@grep "^merge_gds:" $(LOGS)/merge_gds.log
+
+# Picture of the routed block for the run records
+picture: $(FINAL)/final.gds
+	PICTURE=runs/$(DESIGN).png QT_QPA_PLATFORM=offscreen taskset -c $(PLACE_CPUS) openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # Whole sign-off from the checkout: GDS, the sign-off command and the project's own checks
 signoff: $(FINAL)/final.gds check-floorplan check-slvt

@@ -110,8 +110,9 @@ foreach net [$block getNets] {
   dict lappend leaves $port [list $net $x $y]
 }
 
-# Hang each macro clock pin on the nearest leaf net of its clock, through a driver of its own at the pin,
-# because a macro clock pin loads the net like fifty register clock pins
+# Hang each macro clock pin on the nearest leaf net of its clock, through a repeater at the leaf's driver and a
+# driver of its own at the pin, because a macro clock pin loads a net like fifty register clock pins and the
+# nearest leaf can lie 150 um away down a bank channel
 foreach pin $macro_clock_pins {
   lassign $pin iterm port
   set pin_x [[$iterm getBBox] xCenter]
@@ -131,6 +132,10 @@ foreach pin $macro_clock_pins {
   set index [regsub -all {[^A-Za-z0-9]+} $name _]
   insert_buffer -buffer_cell $macro_clock_driver -load_pins [get_pins $name] -buffer_name ${index}_clock_driver -net_name ${index}_clock \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  set driver [net_driver [$iterm getNet]]
+  lassign [[net_driver $best] getLocation] leaf_x leaf_y
+  insert_buffer -buffer_cell $macro_clock_driver -load_pins [get_pins "[$driver getName]/A"] -buffer_name ${index}_clock_repeater -net_name ${index}_clock_trunk \
+    -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]]
   puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
@@ -141,38 +146,21 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Bring each macro's clock within a window of its registers' mean arrival: a late driver moves up the tree
-# to the net that feeds its leaf, and an early one gets a delay buffer.
+# Bring each macro's clock within a window of its registers' mean arrival with delay buffers at the pin.
 # The leaf nets also feed clock gates, which the registers behind them follow by the gate and its buffer.
-set means {}
-foreach port $clock_ports {
-  set pins [dict get [::clock_arrival::sinks $port] slow]
-  dict set means $port [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-}
 set macro_buffers 0
-set macro_moves 0
 for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+  set means {}
+  foreach port $clock_ports {
+    set pins [dict get [::clock_arrival::sinks $port] slow]
+    dict set means $port [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  }
   set changed 0
   foreach pin $macro_clock_pins {
     lassign $pin iterm port
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set index [regsub -all {[^A-Za-z0-9]+} $name _]
-    set arrival [pin_arrival [get_pins $name] slow $port]
-    set mean [dict get $means $port]
-    if {$arrival > $mean + $macro_clock_window} {
-      set input [[net_driver [$iterm getNet]] findITerm A]
-      while {[string match *_clock_delay* [[$input getInst] getName]]} {
-        set input [[net_driver [$input getNet]] findITerm A]
-      }
-      set leaf_driver [net_driver [$input getNet]]
-      if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
-      set parent [[$leaf_driver findITerm A] getNet]
-      if {[buffered_from_port $parent] eq ""} continue
-      $input disconnect
-      $input connect $parent
-      incr macro_moves
-      incr changed
-    } elseif {$arrival < $mean - $macro_clock_window} {
+    if {[pin_arrival [get_pins $name] slow $port] < [dict get $means $port] - $macro_clock_window} {
       insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name] -buffer_name ${index}_clock_delay -net_name ${index}_clock_delayed
       incr macro_buffers
       incr changed
@@ -187,7 +175,7 @@ foreach pin $macro_clock_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   puts [format "cts: %s clocked at %.1f ps, registers' mean %.1f ps" $name [pin_arrival [get_pins $name] slow $port] [dict get $means $port]]
 }
-puts "cts: $macro_moves moves up the tree and $macro_buffers delay buffers for the macro clocks"
+puts "cts: $macro_buffers delay buffers for the macro clocks"
 
 # Report the tree
 report_clock_skew
@@ -208,6 +196,9 @@ check_placement
 # Report timing, skew and cells
 estimate_parasitics -placement
 report_stage_timing cts repaired
+foreach clock {core_clk noc_clk} {
+  report_checks -path_delay max -corner slow -to [get_clocks $clock] -digits 1
+}
 report_port_skew cts
 report_cell_count cts
 

@@ -44,12 +44,15 @@ if empty:
     print(f"merge_gds: FAIL cells without a layout: {' '.join(sorted(empty))}")
     sys.exit(1)
 
-# Count the vias, which a wrong LEF path would drop
+# Count the vias on V1 to V7 through the via cells, which a wrong LEF path would leave empty
 vias = 0
 for info in merged.layer_infos():
-    if info.name and re.fullmatch(r"V\d", info.name) or info.layer in (21, 25, 35, 45, 55, 65, 75):
-        vias += top_cell.shapes(merged.layer(info)).size()
-print(f"merge_gds: {vias} via shapes in the top cell")
+    if info.datatype == 0 and info.layer in (21, 25, 35, 45, 55, 65, 75):
+        shapes = top_cell.begin_shapes_rec(merged.layer(info))
+        while not shapes.at_end():
+            vias += 1
+            shapes.next()
+print(f"merge_gds: {vias} via cuts under the top cell")
 if vias == 0:
     print("merge_gds: FAIL the top cell has no vias")
     sys.exit(1)

@@ -15,6 +15,14 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_time_limit $route_time_limit -verbose 1
 
+# Repair timing on the extracted routes where the tools give a step for it, then route once more so that the
+# saved wires are the router's own and not those of the repair's last extraction
+if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTE_REPAIR_HOOK)
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -verbose 1
+}
+
 # Fill the rows and join the fill to the supplies
 filler_placement $fill_cells
 global_connect
