@@ -200,6 +200,72 @@ class Data:
         return heads
 
 
+# Deep cancellation: the rounded sums of these tokens keep from 1 to about 24
+# bits, so every adder normalizes across most of its leading-zero range.
+
+CANCEL_DIMS = 48
+
+
+def cancellation_tokens(rng):
+    """Three blocks, 40 tokens: accumulator cancellation, q.k cancellation, far weights."""
+    def key_of(entries):
+        key = [0] * am.DIMS
+        for dim, value in entries.items():
+            key[dim] = fp8(value)
+        return bytes(key)
+
+    def value_of(function):
+        return bytes(fp8(function(d)) for d in range(am.DIMS))
+
+    # Block 0: each triple adds +448 p_A, a small term at a lower weight and
+    # -448 p_A, so that only the small term is left in dimensions 0 to 47.
+    tokens = []
+    anchor = key_of({5: 448})
+    signs = [rng.choice([-1, 1]) for _ in range(am.DIMS)]
+    for lower in (320, 192, 96, 48, 16):
+        small = key_of({5: 448, 6: -lower})
+        plus = value_of(lambda d: 448 * signs[d] if d < CANCEL_DIMS else 0)
+        minus = value_of(lambda d: -448 * signs[d] if d < CANCEL_DIMS else 0)
+        term = value_of(lambda d: rng.choice([-1, 1]) * 2.0 ** (d // 4 - 9) if d < CANCEL_DIMS else 0)
+        tokens += [(anchor, plus), (small, term), (anchor, minus)]
+    tokens.append((anchor, bytes(am.DIMS)))
+
+    # Block 1: q.k is (1 + q_1 k_1) - 1, so the last adder of the tree keeps
+    # only q_1 k_1. These scores lie more than 126 below the reference and
+    # weigh exactly 0, which leaves dimensions 48 to 63 at 0.
+    far = value_of(lambda d: 448 if d >= CANCEL_DIMS else 0)
+    for units in (1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 24, 32, 48, 64, 128, 256):
+        tokens.append((key_of({0: 1.0, 1: units * 2.0 ** -9, 32: -1.0}), far))
+
+    # Block 2: far weights with a fraction, the other case of the weight rounding
+    for _ in range(8):
+        key = key_of({5: rng.uniform(0.25, 1.5), 9: rng.gauss(0, 1)})
+        tokens.append((key, value_of(lambda d: rng.choice([-448, 448]) if d >= CANCEL_DIMS else rng.gauss(0, 1))))
+    return tokens
+
+
+def cancellation_queries():
+    """Heads 0 to 3 weigh the three blocks, heads 4 to 7 see block 1 alone.
+
+    In heads 4 to 7 the largest q.k of block 1 is 2 to 16 units of 2^-23,
+    which the last adder normalizes across 20 to 23 leading zeros, and the
+    head returns it as its max.
+    """
+    heads = []
+    for head in range(am.HEADS):
+        query = [0] * am.DIMS
+        query[0] = bf16(1.0)
+        query[32] = bf16(1.0)
+        if head < 4:
+            query[1] = bf16(2.0 ** (head - 14))
+            query[5] = bf16(2.0)
+            query[6] = bf16(0.25 + 0.0625 * head)
+        else:
+            query[1] = bf16(2.0 ** (head - 25))
+        heads.append(tuple(query))
+    return heads
+
+
 def queue_tokens(case, tokens, gap=0, commit=True):
     for key, value in tokens:
         case.token(key, value, commit)
@@ -280,12 +346,13 @@ def case_snapshot(variant):
 
     # The group is sent to idle lanes before any of its 40 tokens. It must
     # wait for the count, and no later token exists, so the snapshot is 40.
-    case.comment("query before its appends, partial newest block, three blocks")
+    case.comment("query before its appends, partial newest block, three blocks of deep cancellation")
     case.command("WAIT_OUT 72")
-    group = case.send_group(0x5A02, 40, data.queries(topics))
+    group = case.send_group(0x5A02, 40, cancellation_queries())
     case.command("NGAP 600")
-    queue_tokens(case, data.cache(40, topics))
-    case.expect_group(group)
+    queue_tokens(case, cancellation_tokens(data.rng))
+    result = case.expect_group(group)
+    assert result.slots == [0, 2, 1]
 
     case.comment("appends done before a query whose count is lower, seven blocks")
     case.command("WAIT_OUT 73")
@@ -403,6 +470,7 @@ def case_reset_noc(variant):
 
 
 KV_CLEAR_SLOW = 8
+KV_CLEAR_EARLY = 20
 
 
 def case_kv_clear(variant):
@@ -416,9 +484,12 @@ def case_kv_clear(variant):
     case.command("WAIT_N")
     case.command("DELAY 300")
 
-    case.comment("group on the old cache, then a KV clear behind it")
-    group = case.send_group(0xC1E1, 100, data.queries(topics))
-    case.expect_group(group)
+    # The clear must wait for the group in query buffer 1 as well as for the
+    # one in buffer 0.
+    case.comment("two groups on the old cache, the second in query buffer 1, then a KV clear behind them")
+    for tag in (0xC1E0, 0xC1E1):
+        group = case.send_group(tag, 100, data.queries(topics))
+        case.expect_group(group)
     events = case.tc([am.clear_header()])
     assert events == ["clear"]
 
@@ -430,8 +501,16 @@ def case_kv_clear(variant):
 
     # The clear acts some 90 cycles before the end of head 7, about three
     # tokens into the slow stream, and any number of them can fall before it.
+    # These tokens are committed long before the second group's last bank
+    # read. A clear that acted early would put them into blocks 0 and 1,
+    # which the second group still reads.
+    case.comment("appends while the second group runs, committed before the clear")
+    case.command(f"WAIT_OUT {am.BEATS_PER_GROUP}")
+    case.command("DELAY 300")
+    queue_tokens(case, data.cache(KV_CLEAR_EARLY, topics[2:]))
+
     case.comment("appends arriving while the clear waits")
-    case.command("WAIT_OUT 63")
+    case.command(f"WAIT_OUT {am.BEATS_PER_GROUP + 63}")
     case.command(f"DELAY {head_cycles() - 850}")
     slow = data.cache(KV_CLEAR_SLOW, [topics[6]], (1.5, 2.0))
     queue_tokens(case, slow, gap=300, commit=False)
@@ -475,6 +554,14 @@ def case_overflow(variant):
     group = case.send_group(0x0F01, 2047, data.queries([topics[0], topics[0], topics[5]]))
     result = case.expect_group(group)
     assert 0 in result.slots and 63 in result.slots
+
+    # PACKET_ERROR set beside KV_OVERFLOW must survive a FLAG_CLEAR of bit 2.
+    case.comment("FLAG_CLEAR of KV_OVERFLOW alone, with PACKET_ERROR set by an unknown register")
+    case.config(0x04, 0)
+    case.config(am.REG_FLAG_CLEAR, am.KV_OVERFLOW)
+    group = case.send_group(0x0F02, 1024, data.queries([topics[3], topics[7], topics[11]]))
+    assert group.flags == am.PACKET_ERROR
+    case.expect_group(group)
     case.command("END")
     return case
 
