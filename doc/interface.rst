@@ -195,13 +195,16 @@ Bank read for a group against append write   The read is served. The write waits
 Pooled-key read against pooled-key rewrite   No token is committed while a group is scored,
                                              and the snapshot falls between two tokens'
                                              rewrites, so scoring sees whole tokens only.
-Appends against a waiting group              The snapshot is the count at the cycle the wait
-                                             ends. Which later tokens fall inside it is free.
+Appends against a waiting group              The snapshot is the count in the cycle scoring
+                                             starts. Which later tokens fall inside it is
+                                             free.
 KV clear against earlier groups              The clear waits until every earlier group has
                                              made its last bank read, then takes effect
-                                             between two tokens. ``tc_in_ready`` is low until
-                                             it has taken effect. Earlier groups see the
-                                             old cache.
+                                             between two tokens. The decoder can take up to
+                                             two more beats behind the clear header, then
+                                             ``tc_in_ready`` is low until the clear has taken
+                                             effect. Packets behind the clear act only after
+                                             it. Earlier groups see the old cache.
 KV clear against appends                     The clear falls between two tokens. Tokens
                                              committed before it are gone, and the next
                                              token committed is token 0. Which tokens that

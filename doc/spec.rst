@@ -273,9 +273,10 @@ keep 10% of the period in reserve for the ECO revision's extra term.
 Cache management
 ~~~~~~~~~~~~~~~~
 
-The committed count has 11 bits. A KV clear holds ``tc_in_ready`` low
+The committed count has 11 bits. A KV clear holds the packets behind it
 until every earlier group has made its last bank read, then takes effect
-between two tokens. Appends past 1,024 tokens are dropped whole.
+between two tokens. The decoder's queue takes at most two beats behind the
+clear header before ``tc_in_ready`` falls. Appends past 1,024 tokens are dropped whole.
 
 Clocks and resets
 -----------------

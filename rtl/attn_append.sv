@@ -275,9 +275,13 @@ module attn_append (
   logic         bank_write;
   logic         token_written;
 
+  // Write each slice at a constant offset, because some front ends drop a
+  // slice write at a computed offset
   always_ff @(posedge clk) begin
-    if (beat_valid_q && (beat_index_q[1:0] != 2'd3)) begin
-      word_low_q[64*beat_index_q[1:0] +: 64] <= beat_data_q;
+    for (int i = 0; i < 3; i++) begin
+      if (beat_valid_q && (beat_index_q[1:0] == 2'(i))) begin
+        word_low_q[64*i +: 64] <= beat_data_q;
+      end
     end
   end
 
@@ -498,7 +502,11 @@ module attn_append (
     if (m2_valid_q) begin
       m3_word_q <= m2_quad_q[3:2];
       m3_block_q <= m2_block_q;
-      pool_word_q[32*m2_quad_q[1:0] +: 32] <= {mean_code[3], mean_code[2], mean_code[1], mean_code[0]};
+      for (int i = 0; i < 4; i++) begin
+        if (m2_quad_q[1:0] == 2'(i)) begin
+          pool_word_q[32*i +: 32] <= {mean_code[3], mean_code[2], mean_code[1], mean_code[0]};
+        end
+      end
     end
   end
 

@@ -36,7 +36,11 @@ module attn_result (
         assembly_q <= {64'd0, value, max, header};
       end
       else begin
-        assembly_q[32 * slot +: 32] <= value;
+        for (int i = 0; i < 8; i++) begin
+          if (slot == 3'(i)) begin
+            assembly_q[32 * i +: 32] <= value;
+          end
+        end
       end
     end
   end
