@@ -41,8 +41,8 @@ step cases python3 model/gen_cases.py --check
 # Testbench must fail on spoiled input
 step bench-selftest tests/run_bench.sh --selftest
 
-# Sign-off of the sources: lock, design, bench, coverage, mutants
-step signoff-function signoff_step build/ci/function --only lock,design,bench,mutants
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+step signoff-function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 
 # Layout through global placement and scan stitching, with its checks
 step flow make ci-flow
