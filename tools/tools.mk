@@ -49,3 +49,6 @@ SIM_THREADS := 4
 SIM_CPUS ?= 11-14
 SIM_NETLIST = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps
 SIM_FOURSTATE = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+
+# Routing sources laypnr's repair on extracted routes through this hook
+export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
