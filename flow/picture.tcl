@@ -7,9 +7,7 @@ source flow/common.tcl
 read_lefs
 read_def $build_dir/final/final.def
 
-# Draw the die at half a micron a pixel, without fill and the power grid
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.5 $::env(PICTURE)
+# Draw the die at 0.6 um a pixel, without fill and the power grid
+save_image -resolution 0.6 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} $::env(PICTURE)
 puts "picture: $::env(PICTURE)"
