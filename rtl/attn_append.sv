@@ -253,15 +253,27 @@ module attn_append (
     key_units = code[7] ? -{5'd0, magnitude} : {5'd0, magnitude};
   endfunction
 
-  // Restart the sums with the first token of a block
+  // Add one key beat into its eight sums; restart them with the first token of a block
+  logic [22:0] sum_read [8];
+  logic [22:0] sum_next [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      sum_read[i] = sum_q[8*beat_index_q[2:0] + i];
+      if (beat_token_q[3:0] == 4'd0) begin
+        sum_next[i] = key_units(beat_data_q[8*i +: 8]);
+      end
+      else begin
+        sum_next[i] = sum_read[i] + key_units(beat_data_q[8*i +: 8]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (key_beat) begin
-      for (int i = 0; i < 8; i++) begin
-        if (beat_token_q[3:0] == 4'd0) begin
-          sum_q[8*beat_index_q[2:0] + i] <= key_units(beat_data_q[8*i +: 8]);
-        end
-        else begin
-          sum_q[8*beat_index_q[2:0] + i] <= sum_q[8*beat_index_q[2:0] + i] + key_units(beat_data_q[8*i +: 8]);
+    for (int j = 0; j < 8; j++) begin
+      if (key_beat && (beat_index_q[2:0] == 3'(j))) begin
+        for (int i = 0; i < 8; i++) begin
+          sum_q[8*j + i] <= sum_next[i];
         end
       end
     end

@@ -382,15 +382,24 @@ module attn_cmd (
 
   // Group sum of the eight heads
   logic [11:0] group_sum_q [64];
+  logic [11:0] group_sum_next [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (sum_first_q) begin
+        group_sum_next[i] = {{3{sum_value_q[i][8]}}, sum_value_q[i]};
+      end
+      else begin
+        group_sum_next[i] = group_sum_q[4*sum_quad_q + i] + {{3{sum_value_q[i][8]}}, sum_value_q[i]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (sum_valid_q) begin
-      for (int i = 0; i < 4; i++) begin
-        if (sum_first_q) begin
-          group_sum_q[4*sum_quad_q + i] <= {{3{sum_value_q[i][8]}}, sum_value_q[i]};
-        end
-        else begin
-          group_sum_q[4*sum_quad_q + i] <= group_sum_q[4*sum_quad_q + i] + {{3{sum_value_q[i][8]}}, sum_value_q[i]};
+    for (int w = 0; w < 16; w++) begin
+      if (sum_valid_q && (sum_quad_q == 4'(w))) begin
+        for (int i = 0; i < 4; i++) begin
+          group_sum_q[4*w + i] <= group_sum_next[i];
         end
       end
     end
