@@ -3,9 +3,12 @@ First whole sign-off
 
 The four-lane layout of run 005 (commit 94ad0c8, routed before the repair on
 extracted routes existed) went through one whole sign-off run. It read the
-synthesized netlist, the final DEF and the merged GDS, and ran for about two
-hours on 8 processors. The console output is kept in
-``runs/signoff/console.txt``.
+synthesized netlist, the final DEF and the merged GDS on 8 processors. After
+two hours and ten minutes it had not ended: the audit of the shift mode's
+constraints at SS had run for over 25 minutes, and the IR drop, clocks,
+routing, sdc, constrained, exceptions, macros, goals and record checks had
+not reported. The console output up to then is kept in
+``runs/signoff/console.txt``, and no verdict line exists for this run.
 
 Layout and logic passed: placement, grid, macros' supply pins, routing, DRC
 on 227 of the 1,131 windows (128,750 markers in the 13 rules that stock
@@ -33,3 +36,22 @@ routes strung behind a weak driver, and no slew repair ran after it.
 The mutant check could not start, because the workload run fails on the RTL
 as Yosys reads it with no mutant in. That belongs to the testbench and RTL,
 not to the layout.
+
+Power passed with the workload run's activity (the macros' power is the
+specification's estimate, and glitches are not counted).
+
+=========================== =================== ================
+Check                        Figure              Result
+=========================== =================== ================
+setup, func SS               +88.8 ps            pass
+hold, func FF                -37.1 ps, 84 ends   fail
+hold, func SS                -24.8 ps, 3 ends    fail
+slew, func SS                0.371 ns of 0.32    fail
+DRC                          0 judged markers    pass
+LVS                          7 of 7 items        pass
+equivalence, RTL             6 and 7 items       pass
+gate simulation              24 of 24            pass
+crossings                    5 of 5              pass
+mutants                      cannot start        error
+IR drop, clocks, routing     not reported        unchecked
+=========================== =================== ================

@@ -9,3 +9,4 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 004b-four-lanes-tree,2026-12-20,94ad0c8,cts,0.0550,0.0,0.0208,0.0051,,,77707,12571.5,macro clocks through a repeater at the leaf and a driver at the pin
 005-four-lanes-route,2026-12-20,94ad0c8,route,0.0617,0.0,0.1072,-0.0238,3,0,82156,12841.4,3 gcell edges over the adjusted capacity (free tracks left); 32 fast hold misses on extracted routes; the signed-off layout
 006-route-repair,2026-12-20,94ad0c8 and a trial script,route,0.0617,0.0,0.1072,0.0054,3,0,82236,12846.4,trial: one round of repair on extracted routes added 77 hold buffers and rerouted clean
+007-signoff,2026-12-20,94ad0c8,signoff,0.0888,0.0,,-0.0371,,0,82156,12841.4,whole sign-off of run 005: worst setup over all groups at SS; hold misses into V banks at all corners; 2 slew pins; run not ended after 130 min (IR and clocks unreported)
