@@ -350,3 +350,13 @@ the power grid, and M1 to M4 are blocked inside it.
 
 Scan ports are on the south edge, the NoC port on the north edge and all
 other ports on the west edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ae217bb. Its synthesis gives 9,517.6 um2 of
+cells, which with the 46,888.4 um2 of macros sets the core at 380.322 x
+285.390 um for 52% starting utilization (aspect 0.75), and the die at
+382.482 x 287.550 um (109,983 um2). The floorplan script holds this
+outline fixed from the freeze on. A later RTL change needs a reason from a
+report, a review finding or a failing test.

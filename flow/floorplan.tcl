@@ -87,6 +87,12 @@ set core_width [expr {max(sqrt($core_area / $aspect_ratio), $bank_rows_width + $
 set core_height [expr {max($core_area / $core_width, 2 * $bank_height + $min_centre_band)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts "floorplan: the sizing rule gives a core of [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# Fix the outline from the RTL freeze on. The frozen RTL synthesized to 9,517.6 um2 of cells, which with
+# the 46,888.4 um2 of macros gives this core at 52%; later netlists keep it.
+set core_width 380.322
+set core_height 285.390
 set die_width [expr {$core_width + 2 * $core_space}]
 set die_height [expr {$core_height + 2 * $core_space}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
