@@ -23,6 +23,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
+.PHONY: scan-shift-final
 .PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
@@ -142,8 +143,12 @@ picture: $(FINAL)/final.gds
 	PICTURE=runs/$(DESIGN).png QT_QPA_PLATFORM=offscreen taskset -c $(PLACE_CPUS) openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # Whole sign-off from the checkout: GDS, the sign-off command and the project's own checks
-signoff: $(FINAL)/final.gds check-floorplan check-slvt
+signoff: $(FINAL)/final.gds check-floorplan check-slvt scan-shift-final fourstate
 	signoff run signoff/$(DESIGN).toml
+
+# Scan shift through every chain of the routed netlist
+scan-shift-final: $(FINAL)/final.gds
+	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains.txt $(FINAL)/$(DESIGN).v
 
 # SLVT share of the routed netlist
 check-slvt: $(FINAL)/final.gds
