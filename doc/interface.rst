@@ -100,8 +100,8 @@ Bits of ``cfg_data`` above a register's width are ignored. A write to
 any other address changes nothing and sets PACKET_ERROR.
 
 SCORE_SCALE and QUERY_SHIFT are copied into a group's context when the
-group's query header is accepted, so a write never changes a group that
-is already accepted. A group uses the values of the last writes that
+decoder processes the group's query header, in order with the packets
+before it, so a write never changes a group that is already accepted. A group uses the values of the last writes that
 came before its header on ``tc_in``.
 
 POOL_SHIFT can change only while the KV cache is empty (committed token
@@ -120,7 +120,7 @@ Bit   Name                 Set when
 ===== ==================== ================================================
 
 The flags are cleared by a core reset and by FLAG_CLEAR. They are copied
-into a group's context when its query header is accepted and are
+into a group's context when the decoder processes its query header and are
 reported in each of its result headers. A flag set by an earlier packet
 on ``tc_in`` is always seen by a later group. A KV_OVERFLOW is seen by a
 group whose header is accepted 1,000 or more core cycles after the
@@ -164,6 +164,9 @@ One token is 16 beats on ``noc_kv``: eight key beats, then eight value
 beats. Key beat ``j`` (j = 0 to 7) holds key dimensions ``8j`` to
 ``8j+7``, and value beat ``8+j`` the same dimensions of the value.
 Dimension ``8j+i`` is an FP8 E4M3 value at bits ``[8i+7:8i]``.
+
+The append path takes a token at most every 17 core cycles, so a NoC
+stream at the full 1.0 GHz rate is held back by ``noc_kv_ready``.
 
 Tokens are numbered in arrival order from 0, and token ``t`` belongs to
 block ``t / 16``. A token is committed (the token count rises) only after
@@ -242,8 +245,10 @@ also empties the NoC FIFO.
 
 After either reset the NoC FIFO is emptied in both domains, and
 ``noc_kv_ready`` stays low until both domains are out of reset and the
-FIFO is empty. Every beat that was taken before ``noc_kv_ready`` fell and
-whose token had not been committed is discarded. When ``noc_kv_ready``
+FIFO is empty. A NoC reset alone still commits a token whose 16 beats had
+reached the core side before the flush, a few tens of cycles after
+``noc_kv_ready`` fell. Every other beat taken before ``noc_kv_ready`` fell
+is discarded, with its token. When ``noc_kv_ready``
 rises again, the NoC side discards further beats up to the next token
 boundary of its own beat count, which a core reset does not clear. So a
 sender that counts its beats from its own reset stays in step: the first
