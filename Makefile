@@ -23,7 +23,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: scan-shift-final
+.PHONY: scan-shift-final check-topk check-topk-fails
 .PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
@@ -143,8 +143,18 @@ picture: $(FINAL)/final.gds
 	PICTURE=runs/$(DESIGN).png QT_QPA_PLATFORM=offscreen taskset -c $(PLACE_CPUS) openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # Whole sign-off from the checkout: GDS, the sign-off command and the project's own checks
-signoff: $(FINAL)/final.gds check-floorplan check-slvt scan-shift-final fourstate
+signoff: $(FINAL)/final.gds check-floorplan check-slvt check-topk scan-shift-final fourstate
 	signoff run signoff/$(DESIGN).toml
+
+# Reserve of the selector's compare and insert on the routed design, and its failure at a reserve no path meets
+check-topk: $(BUILD)/route.odb
+	$(LAYOUT) scripts/check_topk_reserve.tcl > $(LOGS)/check_topk.log 2>&1 || (grep "^topk:" $(LOGS)/check_topk.log; exit 1)
+	@grep "^topk:" $(LOGS)/check_topk.log
+
+check-topk-fails: $(BUILD)/route.odb
+	if RESERVE_PCT=25 $(LAYOUT) scripts/check_topk_reserve.tcl > $(LOGS)/check_topk_fails.log 2>&1; then \
+	  echo "check-topk-fails: the check passed a reserve of 25%"; exit 1; fi
+	@grep "^topk:" $(LOGS)/check_topk_fails.log
 
 # Scan shift through every chain of the routed netlist
 scan-shift-final: $(FINAL)/final.gds
