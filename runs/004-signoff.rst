@@ -55,3 +55,8 @@ crossings                    5 of 5              pass
 mutants                      cannot start        error
 IR drop, clocks, routing     not reported        unchecked
 =========================== =================== ================
+
+The run was then stopped before it ended, so it has no verdict. The mutant
+error was traced afterwards to slice writes at computed offsets, which the
+mutant analysis read wrongly, and was fixed in a4a9e2a. The function checks
+pass at 57a663e.

@@ -45,6 +45,7 @@ placed cells (no taps, fill)    66,265       65,766
 routed cells                    82,156       83,567
 SLVT share, routed              n/a          8.4%
 selector reserve (10% = 117.6)  n/a          241.7 ps
+static IR drop, VDD and VSS     n/a          6.44%, 8.96%
 ============================== ============ ============
 
 The two slew misses sit again on hold buffers that a chain of them drives
@@ -52,7 +53,18 @@ from a weak cell, and no slew repair runs after the last hold repair. The
 next step is a ``repair_design`` pass after the repair on extracted routes,
 then one more detailed route.
 
-Not checked on this layout: DRC, LVS, equivalence, gate simulation, power,
-IR drop and the shift mode's timing, which only a whole run or a longer
+Power passed at 160 mW on the workload's activity. Static IR drop failed
+on both rails (limit 3%). The worst nodes are the supply pins of the
+register-file macros on the west edge, which the grid reaches only through
+M1 rails:
+
+.. code-block:: text
+
+   Worstcase IR drop: 4.51e-02 V   Percentage drop  : 6.44 %   (VDD)
+   Worstcase IR drop: 6.27e-02 V   Percentage drop  : 8.96 %   (VSS)
+   u_noc_fifo.u_macro, VDD, M1, 5.2600, 272.3520, 0.654894
+
+Not checked on this layout: DRC, LVS, equivalence, gate simulation and the
+shift mode's timing, which only a whole run or a longer
 ``--only`` run gives. The scan shift of its routed netlist passed on all 20
 chains, and the selector reserve check passed.

@@ -10,3 +10,4 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 005-four-lanes-route,2026-12-20,94ad0c8,route,0.0617,0.0,0.1072,-0.0238,3,0,82156,12841.4,3 gcell edges over the adjusted capacity (free tracks left); 32 fast hold misses on extracted routes; the signed-off layout
 006-route-repair,2026-12-20,94ad0c8 and a trial script,route,0.0617,0.0,0.1072,0.0054,3,0,82236,12846.4,trial: one round of repair on extracted routes added 77 hold buffers and rerouted clean
 007-signoff,2026-12-20,94ad0c8,signoff,0.0888,0.0,,-0.0371,,0,82156,12841.4,whole sign-off of run 005: worst setup over all groups at SS; hold misses into V banks at all corners; 2 slew pins; run not ended after 130 min (IR and clocks unreported)
+008-frozen-layout,2026-12-20,0b24db4 (RTL ae217bb),route and sign-off timing and layout groups,0.0835,0.0,0.1158,0.0000,3,0,83567,12796.4,"fresh clone through make final; sign-off func mode: setup worst group +83.5 ps at SS, hold met at SS TT FF, 2 slew pins at SS; noc WNS from the flow; DRC from the router only; IR drop 6.44% VDD and 8.96% VSS; shift mode and whole run not made"
