@@ -19,7 +19,9 @@ centre band and the bank channels.
 **Status: not signed off.** The design is routed to GDS. One whole sign-off
 run was made on an earlier routed layout and stopped before its verdict,
 with hold and slew misses (runs/004-signoff.rst). The layout of the frozen
-RTL has been checked with sign-off's timing and layout groups only. Open
+RTL has been checked with sign-off's timing and layout groups only: it
+meets setup and hold in both modes at every corner, and misses the slew
+limit on two pins and the IR-drop limit on both rails. Open
 items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -29,10 +31,10 @@ c1b50ab) unless the row names another run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | bench `+test=workload`, CI at 178d736 |
-| Bench runs, bit-exact | all | 12 of 12 pass | sign-off `--only bench`, CI at 178d736 |
-| Line and branch coverage | 90% each | 99.2% and 99.0% | sign-off `--only coverage`, CI at 178d736 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | sign-off `--only mutants`, CI at 178d736 |
+| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | bench `+test=workload`, CI at 502b7d0 |
+| Bench runs, bit-exact | all | 12 of 12 pass | sign-off `--only bench`, CI at 502b7d0 |
+| Line and branch coverage | 90% each | 99.2% and 99.0% | sign-off `--only coverage`, CI at 502b7d0 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | sign-off `--only mutants`, CI at 502b7d0 |
 | Cells, synthesis and placed | near 50,000 (estimate) | 59,504 and 65,766 | `make final` at 0b24db4, RTL ae217bb (lane choice: runs/000-lane-count.rst) |
 | Starting utilization | 52% | 52.0% (54.4% placed) | `make final` at 0b24db4 |
 | Die | about 4:3 | 382.482 x 287.550 um | floorplan at c1b50ab |
@@ -42,13 +44,15 @@ c1b50ab) unless the row names another run.
 | Hold, functional mode | 0 or more | +25.1 ps SS, +14.0 ps TT, +0.0 ps FF | sign-off `--only` timing on the frozen layout |
 | Slew, capacitance, fanout | within limits | **2 pins over the slew limit at SS** (0.345 ns against 0.32) | sign-off `--only` electrical on the frozen layout |
 | Router markers | 0 | 0 | `make final` at 0b24db4 |
+| Selector compare-and-insert reserve | 10% (117.6 ps) | 241.7 ps | `make check-topk` on the frozen layout |
+| Shift-mode timing | 0 or more | setup +877 ps, hold +25.1 / +14.0 / +0.0 ps at SS / TT / FF | sign-off `--only` timing on the frozen layout |
 | IR drop per rail | at most 3% | **VDD 6.44%** (45 mV), **VSS 8.96%** (63 mV) | sign-off `--only` ir on the frozen layout (estimate: macro power from the limits) |
 | DRC (kit deck, stock rules aside) | no marker | pass | whole run on 94ad0c8 (runs/004-signoff.rst) |
 | LVS by metal tracing | no open or short | pass | whole run on 94ad0c8 |
 | Equivalence with synthesis and RTL | proved | pass (RTL check: 983 of 53,394 points by random cycles) | whole run on 94ad0c8; `make eqcheck` (stitched netlist) in CI |
 | Scan shift, 20 chains | every chain | 20 of 20 | `make scan-shift` on the stitched and routed netlists |
 | No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` at 57a663e |
-| Floorplan and scan targets | all | pass, self-test fails as it must | `make ci-flow`, CI at 178d736 |
+| Floorplan and scan targets | all | pass, self-test fails as it must | `make ci-flow`, CI at 502b7d0 |
 
 ## Open items
 
@@ -70,8 +74,7 @@ Each is listed with its figure in `signoff/pending` where sign-off judges it.
   nodes are the supply pins of the register-file macros on the west edge,
   which the grid reaches only through M1 rails. The macro power in the
   analysis comes from the limits, so the figures are estimates.
-- Two pins miss the slew limit at SS on hold-buffer chains, and the shift
-  mode has not been timed on the frozen layout.
+- Two pins miss the slew limit at SS on hold-buffer chains (both modes).
 - The macro clocks arrive 33 to 129 ps after their registers' mean, which
   hold buffers pay for at the macro inputs.
 - The design is larger than the planned 50,000 cells at every lane count
@@ -114,7 +117,7 @@ design, bench, coverage and mutant checks, takes the design through
 synthesis, floorplan, power grid, scan insertion and global placement with
 the floorplan and scan checks (and their failure on a turned bank), proves
 the stitched netlist equal to the RTL, and runs sign-off's early checks on
-the placed design. It took 14 minutes at 178d736.
+the placed design. It took 14 minutes at 502b7d0.
 
 Other targets:
 
