@@ -100,15 +100,21 @@ netlist (``make scan-shift``) checks every chain's length and inversion.
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Rails run on M1 and M2
-and straps on M5 to M7 over the whole block. M8 and M9 belong to the chip,
-which connects its grid to the block's M7 straps. The block's static IR drop
-is analysed with VDD and VSS feed points on the M7 straps in rows 50 um
-apart, where the chip's grid is expected to drop onto them, rather than at
-every strap end. The drop limit of the requirements is 3% per rail in all.
-The block's analysis covers its own grid only, so the chip's grid above M7
-must stay within what the block leaves of that 3%, as given in the README's
-table.
+The block has one supply, VDD, and one ground, VSS. Rails run on M1 and M2,
+straps on M5 and M6 every 2.7 um (M5 5.4 um) and on M7 every 5.4 um, over
+the whole block. The register files get M5 straps every 2.16 um of their
+own. M8 and M9 belong to the chip, which connects its grid to the block's M7
+straps.
+
+The block's static IR drop is analysed with the chip's M8 straps as the
+feed. Each rail has one M8 strap every 50 um, VDD 25 um and VSS 50 um above
+the lower end of the M7 straps, and each M8 strap has a via to every M7
+strap of its net that it crosses. The chip must give the block at least
+these connections. With fewer, the block's own drop grows: fed only under
+16 um bump pads at the same 50 um pitch, the block's grid alone dropped
+more than 3% (run record *Power grid and feed points*). The drop limit
+of the requirements is 3% per rail in all, so the chip's grid above M7 must
+stay within what the block leaves of it, as given in the README's table.
 
 Hand-off views
 --------------

@@ -319,7 +319,9 @@ inferred on every register group with an enable, and their test enable
 is ``scan_en``.
 
 The power grid has M1 and M2 rails and straps on M5 to M7 over the macros
-and the core. M8 and M9 belong to the chip. For static IR drop each
+and the core. M8 and M9 belong to the chip, whose M8 straps (one each rail
+every 50 um) land on the block's M7 straps and are the feed points of the
+IR analysis. For static IR drop each
 256x256 bank counts 5 mW, the pooled-key macro 3 mW and each two-clock
 macro 1.5 mW, and the drop must stay within 3% of the supply on each
 rail.

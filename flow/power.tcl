@@ -30,7 +30,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts wider than the generator's default, which breaks the via spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $upper_cut_pitch
 
-# Join the macros' M4 supply pins to the M5 straps above them
+# Strap the register files' M4 supply pins on M5 and join those straps to M6
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters -halo $macro_row_halo
+add_pdn_stripe -grid regfiles -layer M5 -width [dict get $regfile_strap width] -spacing [dict get $regfile_strap spacing] \
+  -pitch [dict get $regfile_strap pitch] -offset [dict get $regfile_strap offset]
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
+# Join the other macros' M4 supply pins to the M5 straps above them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_row_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 

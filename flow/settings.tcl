@@ -55,8 +55,13 @@ set pin_spacing 0.24
 # Power grid
 set rail_width 0.018
 set strap(M5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set strap(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap(M7) {width 0.544 spacing 0.2 pitch 10.8 offset 1.0}
+set strap(M6) {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set strap(M7) {width 0.544 spacing 0.2 pitch 5.4 offset 1.0}
+
+# The deck caps M6 and M7 at 0.64 um, so the grid gains by more straps, not wider ones. The register files'
+# supply pins get their own M5 straps, since one core strap a rail fed each of them.
+set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
+set regfile_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 set grid_pin_layer M7
 set upper_cut_pitch 0.078
 
@@ -84,7 +89,8 @@ set macro_clock_driver BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_window 20
 set macro_clock_rounds 8
-set hold_margin 5
+# Sign-off's exact extraction read fast-corner hold about 9 ps below the flow's on the frozen layout
+set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
@@ -92,5 +98,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_time_limit 5400
+
+# Keep 10% of the slew and load limits in hand on extracted routes, because the flow prices most nets
+# quickly and sign-off's extraction read 8% more slew on a hold buffer's input
+set route_slew_margin 10
+set route_cap_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules

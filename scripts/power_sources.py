@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Supply feed points on the M7 straps under the chip's bumps, printed as the [power] sources of the sign-off file."""
+"""Supply feed points on the block's M7 straps, printed as the [power] sources of the sign-off file."""
 
 import argparse
 import re
@@ -36,8 +36,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M7")
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail, um")
+    parser.add_argument("--pitch", type=float, default=50.0, help="pitch of one rail's bumps and M8 straps, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
+    parser.add_argument("--model", choices=("straps", "bumps"), default="straps",
+                        help="straps: the chip's M8 straps land on every M7 strap of their net that they cross; "
+                             "bumps: only the M7 straps under each bump's pad are fed")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     arguments = parser.parse_args()
@@ -51,21 +54,24 @@ def main():
     bottom = min(low for lines in found.values() for _, low, _ in lines)
     top = max(high for lines in found.values() for _, _, high in lines)
 
-    # Power bumps on a square grid, ground bumps on the same grid shifted by half a pitch both ways
+    # Power rows and bumps on a square grid, ground on the same grid shifted by half a pitch both ways
     half = arguments.pitch / 2
     for net, offset in ((arguments.power, half), (arguments.ground, arguments.pitch)):
         points = []
         y = bottom + offset
         while y < top:
-            x = left + offset
-            while x < right:
-                for strap_x, low, high in found[net]:
-                    if abs(strap_x - x) <= arguments.pad / 2 and low <= y <= high:
-                        points.append((strap_x, y))
-                x += arguments.pitch
+            if arguments.model == "straps":
+                points.extend((strap_x, y) for strap_x, low, high in found[net] if low <= y <= high)
+            else:
+                x = left + offset
+                while x < right:
+                    for strap_x, low, high in found[net]:
+                        if abs(strap_x - x) <= arguments.pad / 2 and low <= y <= high:
+                            points.append((strap_x, y))
+                    x += arguments.pitch
             y += arguments.pitch
-        print(f"# {net}: {len(points)} points under bumps at a {arguments.pitch:g} um pitch", file=sys.stderr)
-        listed = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
+        print(f"# {net}: {len(points)} points, {arguments.model} model at a {arguments.pitch:g} um pitch", file=sys.stderr)
+        listed = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in sorted(points, key=lambda p: (p[1], p[0])))
         print(f"sources.{net} = [{listed}]")
 
 
