@@ -23,7 +23,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: scan-shift-final check-topk check-topk-fails
+.PHONY: scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
 .PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
@@ -142,9 +142,35 @@ $(FINAL)/final.gds: $(BUILD)/final.sums
 picture: $(FINAL)/final.gds
 	PICTURE=runs/$(DESIGN).png QT_QPA_PLATFORM=offscreen taskset -c $(PLACE_CPUS) openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
-# Whole sign-off from the checkout: GDS, the sign-off command and the project's own checks
-signoff: $(FINAL)/final.gds check-floorplan check-slvt check-topk scan-shift-final fourstate
-	signoff run signoff/$(DESIGN).toml
+# Whole sign-off from the checkout: GDS, the project's own checks and the sign-off command. Each check runs
+# even when one before it fails, and the target fails if any did.
+OWN_CHECKS := check-floorplan check-sources check-slvt check-topk scan-shift-final fourstate clock-figures
+
+signoff: $(FINAL)/final.gds
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	exit $$status
+
+# IR feed points in the sign-off file against those that the grid's DEF gives now; the bump model must differ
+check-sources: $(BUILD)/power.odb
+	python3 scripts/power_sources.py $(BUILD)/power.def > $(BUILD)/power_sources.txt
+	grep '^sources\.' signoff/$(DESIGN).toml | diff -q - $(BUILD)/power_sources.txt > /dev/null || \
+	  { echo "check-sources: the feed points in signoff/$(DESIGN).toml are not those of the grid"; exit 1; }
+	@echo "check-sources: the sign-off feed points match the grid"
+
+check-sources-fails: $(BUILD)/power.odb
+	python3 scripts/power_sources.py --model bumps $(BUILD)/power.def > $(BUILD)/power_sources_bumps.txt
+	if grep '^sources\.' signoff/$(DESIGN).toml | diff -q - $(BUILD)/power_sources_bumps.txt > /dev/null; then \
+	  echo "check-sources-fails: other feed points passed"; exit 1; fi
+	@echo "check-sources-fails: other feed points are refused"
+
+# Clock insertion delay and skew of registers and macros, per clock and corner
+clock-figures: $(BUILD)/route.odb
+	$(LAYOUT) scripts/clock_figures.tcl > $(LOGS)/clock_figures.log 2>&1 || (tail -20 $(LOGS)/clock_figures.log; exit 1)
+	@grep "^clock:" $(LOGS)/clock_figures.log
 
 # Reserve of the selector's compare and insert on the routed design, and its failure at a reserve no path meets
 check-topk: $(BUILD)/route.odb
