@@ -143,7 +143,7 @@ picture: $(FINAL)/final.gds
 	PICTURE=runs/$(DESIGN).png QT_QPA_PLATFORM=offscreen taskset -c $(PLACE_CPUS) openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # Whole sign-off from the checkout: GDS, the project's own checks and the sign-off command. Each check runs
-# even when one before it fails, and the target fails if any did.
+# even when one before it fails, and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-sources check-slvt check-topk scan-shift-final fourstate clock-figures
 
 signoff: $(FINAL)/final.gds
@@ -151,7 +151,7 @@ signoff: $(FINAL)/final.gds
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # IR feed points in the sign-off file against those that the grid's DEF gives now; the bump model must differ
