@@ -75,7 +75,9 @@
       "+test=fp_extremes",
       "+test=config_packets",
       "+test=backpressure",
-      "+test=random"
+      "+test=random",
+      "+test=reset_noc_group",
+      "+test=reset_core_packet"
     ]
   },
   "spec": "doc/spec.rst",
