@@ -51,3 +51,17 @@ proc save_stage {stage} {
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
 }
+
+# Raise or drop the hold uncertainty at the macros' clock pins around a hold repair
+proc macro_hold_margin {enable} {
+  global hold_uncertainty macro_hold_extra
+  set pins [get_pins -quiet *u_macro/*clk]
+  if {[llength $pins] == 0} {
+    error "no macro clock pins found"
+  }
+  if {$enable} {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_extra}] $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}

@@ -188,7 +188,9 @@ detailed_placement
 estimate_parasitics -placement
 report_hold_ends cts
 unset_dont_use $hold_cells
+macro_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin
+macro_hold_margin 0
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement

@@ -26,7 +26,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+macro_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin
+macro_hold_margin 0
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement

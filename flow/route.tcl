@@ -18,7 +18,9 @@ detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $botto
 # Repair timing on the extracted routes where the tools give a step for it, then route once more so that the
 # saved wires are the router's own and not those of the repair's last extraction
 if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
+  macro_hold_margin 1
   source $::env(ROUTE_REPAIR_HOOK)
+  macro_hold_margin 0
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $route_time_limit -verbose 1
 }

@@ -91,6 +91,11 @@ set macro_clock_window 20
 set macro_clock_rounds 8
 # Sign-off's exact extraction read fast-corner hold about 9 ps below the flow's on the frozen layout
 set hold_margin 10
+
+# Sign-off read the V banks' clocks up to 17 ps later than the flow at FF, so hold repair aims 25 ps
+# further at the macros' inputs, on top of the SDC's 8 ps hold uncertainty
+set hold_uncertainty 8
+set macro_hold_extra 25
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
@@ -99,9 +104,9 @@ set clock_layers M4-M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_time_limit 5400
 
-# Keep 10% of the slew and load limits in hand on extracted routes, because the flow prices most nets
-# quickly and sign-off's extraction read 8% more slew on a hold buffer's input
-set route_slew_margin 10
+# Keep 20% of the slew limit and 10% of the load limit in hand on extracted routes, because sign-off's
+# extraction read up to 8% more slew than the flow on the long write-data nets to the banks
+set route_slew_margin 20
 set route_cap_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
