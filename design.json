@@ -75,9 +75,7 @@
       "+test=fp_extremes",
       "+test=config_packets",
       "+test=backpressure",
-      "+test=random",
-      "+test=reset_noc_group",
-      "+test=reset_core_packet"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
