@@ -137,6 +137,20 @@ class Case:
     def cut(self):
         self.lines.append(("text", "CUT"))
 
+    @property
+    def beats(self):
+        return sum(1 for kind, _ in self.lines if kind == "E")
+
+    def restart(self):
+        """Core reset between two parts of a case, with nothing in flight."""
+        self.comment("core reset before the next part, every beat and packet through")
+        self.command(f"WAIT_OUT {self.beats}")
+        self.command("WAIT_T")
+        self.command("WAIT_N")
+        self.cut()
+        self.command("RESET_CORE 8")
+        self.tile.core_reset()
+
 
 def merge_variants(cases):
     """One file body from the cases built for every variant."""
@@ -465,6 +479,9 @@ def case_reset_noc(variant):
     group = case.send_group(0x4E01, 30, data.queries(topics))
     result = case.expect_group(group)
     assert result.snapshot == committed + 40
+
+    case.restart()
+    noc_reset_group_part(case)
     case.command("END")
     return case
 
@@ -710,6 +727,7 @@ def case_fp_extremes(variant):
 
 
 def case_config_packets(variant):
+    """variant: payload beats of the packet cut in the last part taken before the port closed."""
     case = Case("config_packets")
     data = Data(110)
     topics = data.topics(10)
@@ -757,7 +775,9 @@ def case_config_packets(variant):
     case.expect_group(group)
     case.comment("a write after the header changes nothing for it")
     case.config(am.REG_SCORE_SCALE, 0x41000000)
-    case.command("WAIT_OUT 144")
+
+    case.restart()
+    cut_packet_part(case, variant)
     case.command("END")
     return case
 
@@ -850,6 +870,193 @@ def case_random(variant):
     return case
 
 
+RESET_NOC_GROUP_CACHE = 200
+RESET_NOC_GROUP_STREAM = 6
+RESET_NOC_GROUP_AFTER = 10
+
+
+def noc_reset_group_part(case):
+    """NoC resets with a group in the lanes and while the next is scored."""
+    base = case.beats
+    data = Data(113)
+    topics = data.topics(10)
+
+    queue_tokens(case, data.cache(RESET_NOC_GROUP_CACHE, topics))
+    case.command("WAIT_N")
+    case.command("DELAY 300")
+
+    # No append is queued until the group returns a beat, so its snapshot is 200.
+    case.comment("group in the lanes on 200 tokens")
+    first = case.send_group(0x6E01, RESET_NOC_GROUP_CACHE, data.queries(topics))
+    result = case.expect_group(first)
+    assert result.snapshot == RESET_NOC_GROUP_CACHE and 12 in result.slots
+
+    # The stream fills block 12 above the snapshot while the group reads it.
+    # The delay lets every whole token commit, so that only the 15 beats are
+    # in flight when the reset comes.
+    case.comment("appends into the newest block, then a NoC reset in head 3 with 15 beats of a token taken")
+    case.command(f"WAIT_OUT {base + 20}")
+    queue_tokens(case, data.block_tokens(topics[4], RESET_NOC_GROUP_STREAM, 1.5))
+    partial = data.block_tokens(topics[4], 1)[0]
+    case.noc(am.token_beats(*partial)[:15])
+    case.command("WAIT_N")
+    case.command("DELAY 300")
+    case.command("RESET_NOC 8")
+    case.tile.noc_reset()
+
+    # The count equals every token queued before it, so the snapshot is fixed.
+    case.comment("group header and a new token offered in the first cycle after the reset")
+    count = case.tile.count + RESET_NOC_GROUP_AFTER
+    second = case.send_group(0x6E02, count, data.queries(topics))
+    queue_tokens(case, data.cache(RESET_NOC_GROUP_AFTER, topics[6:]))
+    result = case.expect_group(second)
+    assert result.snapshot == RESET_NOC_GROUP_CACHE + RESET_NOC_GROUP_STREAM + RESET_NOC_GROUP_AFTER
+
+    # The second group is scored freely over some 60 cycles that start about
+    # 170 cycles before the first group's last beat, and the reset falls some
+    # 20 cycles into them. Its outcome does not depend on this timing.
+    case.comment("NoC reset while the second group is scored, 4 beats of a token taken")
+    case.command(f"WAIT_OUT {base + 63}")
+    partial = data.block_tokens(topics[7], 1)[0]
+    case.noc(am.token_beats(*partial)[:4])
+    case.command(f"DELAY {head_cycles() - HEAD_DRAIN - 40}")
+    case.command("RESET_NOC 8")
+    case.tile.noc_reset()
+
+    # Its tokens wait until the second group has returned a beat, so that
+    # they cannot fall inside its snapshot.
+    case.comment("third group offered in the first cycle after the reset, then its tokens")
+    count = case.tile.count + RESET_NOC_GROUP_AFTER
+    third = case.send_group(0x6E03, count, data.queries(topics))
+    case.command(f"WAIT_OUT {base + am.BEATS_PER_GROUP + 1}")
+    queue_tokens(case, data.cache(RESET_NOC_GROUP_AFTER, topics[:3]))
+    result = case.expect_group(third)
+    assert result.snapshot == count == RESET_NOC_GROUP_CACHE + RESET_NOC_GROUP_STREAM + 2 * RESET_NOC_GROUP_AFTER
+
+
+CUT_WAITING = 120
+CUT_FIRST = 130
+CUT_SECOND = 60
+
+
+def cut_packet_queries(data, topics, coded):
+    """Queries whose payload beats decode as harmless packets when taken as headers.
+
+    Beat j of the payload holds dimensions 16(j % 4) to 16(j % 4) + 15 of
+    head j / 4, and its dimension 16(j % 4) is the opcode and beat count of
+    a header. Uncoded, every beat decodes as a malformed packet of no
+    payload (opcode 0x00). Coded, an even beat decodes as a malformed packet
+    of one payload beat, which skips the odd beat after it, and an odd beat
+    decodes as a write of SCORE_SCALE whose value tells which beat came first.
+    """
+    heads = [list(query) for query in data.queries(topics)]
+    scales = {}
+    for beat in range(am.QUERY_BEATS):
+        query = heads[beat // 4]
+        base = 16 * (beat % 4)
+        if not coded:
+            query[base] = 0x0000
+        elif beat % 2 == 0:
+            query[base] = 0x0100
+        else:
+            scales[beat] = bf16(0.125 * (1 + beat / 40)) << 16 | query[base + 4]
+            query[base] = 0x0001
+            query[base + 2] &= 0xFF00
+            query[base + 5] = scales[beat] >> 16
+    return [tuple(query) for query in heads], scales
+
+
+def queue_packet(case, beats):
+    """Queue tc_in beats without decoding them in the model."""
+    for beat in beats:
+        case.command(f"T {beat:064x}")
+
+
+def cut_packet_part(case, variant):
+    """Core resets that cut query packets; variant: payload beats of the second taken before the cut."""
+    data = Data(114)
+    topics = data.topics(8)
+
+    case.comment("configuration and a flag that the core reset must clear")
+    case.config(am.REG_SCORE_SCALE, 0x3E800000)
+    case.config(am.REG_QUERY_SHIFT, 2)
+    case.config(am.REG_POOL_SHIFT, 5)
+    case.command("WAIT_T")
+    case.command("DELAY 20")
+    queue_tokens(case, data.cache(100, topics))
+    case.command("WAIT_N")
+    case.command("DELAY 300")
+    case.config(am.REG_POOL_SHIFT, 7)
+    assert case.tile.flags == am.POOL_SHIFT_DROPPED
+
+    # A new group's sum cannot replace one that is still to be scored, so the
+    # next packet's payload is not written and its beats wait in the decoder
+    # queue behind the waiting group.
+    case.comment("group waiting for 120 tokens, then a packet held behind it and cut by a core reset")
+    case.send_group(0xC701, CUT_WAITING, data.queries(topics))
+    case.command("WAIT_T")
+    case.command("DELAY 50")
+    queries, _ = cut_packet_queries(data, topics, coded=False)
+    payload = am.query_payload(queries)
+    queue_packet(case, [am.query_header(0xC702, 110)] + payload)
+    case.command("DELAY 40")
+    case.command("RESET_CORE 8")
+
+    # Every payload beat decodes as a malformed packet without payload, so
+    # whichever beat comes first after the reset, only PACKET_ERROR is left.
+    case.tile.core_reset()
+    assert all(beat & 0xFFFF == 0 for beat in payload)
+    for beat in payload[1:]:
+        assert case.tile.tc_beat(beat) is None
+    assert case.tile.flags == am.PACKET_ERROR and case.tile.score_scale == am.RESET_SCORE_SCALE
+
+    # 130 tokens would start either cleared group if it had survived.
+    case.comment("appends from 0, then a group at reset configuration that starts at once")
+    queue_tokens(case, data.cache(CUT_FIRST, topics[2:]))
+    case.command("WAIT_N")
+    case.command("DELAY 300")
+    group = case.send_group(0xC703, CUT_FIRST, data.queries(topics))
+    assert group.query_shift == am.RESET_QUERY_SHIFT and group.flags == am.PACKET_ERROR
+    result = case.expect_group(group)
+    assert result.snapshot == CUT_FIRST
+
+    # Head 0 is taken before the next packet, so that its header shows the
+    # flags and configuration left by the first cut, and a group that had
+    # survived that cut would return its own head 0 first.
+    case.command("WAIT_T")
+    case.command(f"WAIT_OUT {case.beats - am.BEATS_PER_GROUP + am.BEATS_PER_HEAD}")
+
+    # This payload is written a quarter beat a cycle while the group runs,
+    # so the reset lands about ten beats in. How many beats the port took
+    # before it closed is timing, so each count is a variant.
+    case.comment("packet written into query buffer 1 and cut by a core reset in head 1")
+    queries, scales = cut_packet_queries(data, topics, coded=True)
+    header = am.query_header(0xC704, 50)
+    payload = am.query_payload(queries)
+    queue_packet(case, [header] + payload)
+    for beat in [header] + payload[:variant]:
+        case.tile.tc_beat(beat)
+    case.command("DELAY 40")
+    case.cut()
+    case.command("RESET_CORE 8")
+
+    case.tile.core_reset()
+    for beat in payload[variant:]:
+        assert case.tile.tc_beat(beat) is None
+    if variant % 2:
+        assert case.tile.score_scale == scales[variant]
+    else:
+        assert case.tile.score_scale == am.RESET_SCORE_SCALE
+
+    case.comment("appends from 0 again and a group that shows which beat came first")
+    queue_tokens(case, data.cache(CUT_SECOND, topics[4:]))
+    case.command("WAIT_N")
+    case.command("DELAY 300")
+    group = case.send_group(0xC705, CUT_SECOND, data.queries(topics))
+    result = case.expect_group(group)
+    assert result.snapshot == CUT_SECOND
+
+
 # each entry: builder and its variants
 CASES = {
     "workload": (case_workload, [0]),
@@ -861,7 +1068,7 @@ CASES = {
     "overflow": (case_overflow, [0]),
     "append_scoring": (case_append_scoring, list(range(APPEND_STREAM + 1))),
     "fp_extremes": (case_fp_extremes, [0]),
-    "config_packets": (case_config_packets, [0]),
+    "config_packets": (case_config_packets, list(range(am.QUERY_BEATS + 1))),
     "backpressure": (case_backpressure, [0]),
     "random": (case_random, [0]),
 }
