@@ -11,3 +11,7 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 006-route-repair,2026-12-20,94ad0c8 and a trial script,route,0.0617,0.0,0.1072,0.0054,3,0,82236,12846.4,trial: one round of repair on extracted routes added 77 hold buffers and rerouted clean
 007-signoff,2026-12-20,94ad0c8,signoff,0.0888,0.0,,-0.0371,,0,82156,12841.4,whole sign-off of run 005: worst setup over all groups at SS; hold misses into V banks at all corners; 2 slew pins; run not ended after 130 min (IR and clocks unreported)
 008-frozen-layout,2026-12-20,0b24db4 (RTL ae217bb),route and sign-off timing and layout groups,0.0835,0.0,0.1158,0.0000,3,0,83567,12796.4,"fresh clone through make final; sign-off func mode: setup worst group +83.5 ps at SS, hold met at SS TT FF, 2 slew pins at SS; noc WNS from the flow; DRC from the router only; IR drop 6.44% VDD and 8.96% VSS; shift mode and whole run not made"
+009-power-grid,2026-12-20,83e9c56 (grid rebuilt on the 008 layout),power grid,,,,,,,83567,12796.4,"estimates outside sign-off with sign-off's instance powers: denser M6 and M7 straps and register-file M5 straps took VSS from 8.96% to 5.16% fed under bump pads and to 2.82% fed by the chip's M8 straps (VDD 1.00%); see 006-power-grid.rst"
+010-denser-grid,2026-12-20,trial before 83e9c56 (hold margin 5 ps),route,0.0032,0.0,0.0772,0.0076,9,0,85325,13001.3,"denser grid, repair after hold with a 10% slew margin: 0 pins at limits in the flow; setup fell 41 ps against 008 on the flow's extraction"
+011-clean-checkout,2026-12-20,72c88bc,route,0.0072,0.0,0.0531,0.0114,8,0,89990,13282.1,"make signoff from a clean clone, hold margin 10 ps; own checks all pass (floorplan, feed points, SLVT 8.3%, selector reserve 280.3 ps, scan shift 20/20, four-state, clock figures)"
+012-whole-run,2026-12-20,72c88bc,signoff,0.0125,0.0,,-0.0060,8,0,89990,13282.1,"whole sign-off run from a clean checkout, 182 min: SIGNOFF FAIL, 26 checks passed; hold -6.0 ps at FF (6 V-bank write-data ends, both modes), slew 0.324 ns at 1 pin; IR 1.00% VDD and 2.82% VSS; DRC, LVS, equiv, rtl, gatesim, crossings, clocks, sdc, power, routing pass; see 007-whole-run.rst"
