@@ -12,9 +12,11 @@ and checks that every chain shifts a pseudo-random sequence from scan_in to
 scan_out after exactly its length, with its inversion parity. The lengths
 come from the chain list (default build/melksham_attn/scan_chains.txt), and
 the parity from the inverters that a trace of the netlist finds on each
-chain. --selftest swaps the scan inputs of two flops of CHAIN (default 1)
-in a copy of the netlist and passes only when that chain fails and every
-other chain passes.
+chain. It also checks that every macro enable stays low during the shift.
+--selftest swaps the scan inputs of two flops of CHAIN (default 1) and
+drives the first macro's write enable from scan_in[CHAIN] in a copy of the
+netlist, and passes only when that chain and that macro fail and every
+other chain and macro passes.
 TEXT
 }
 
@@ -76,8 +78,8 @@ echo "netlist $netlist, chain list $chains, work folder $work"
 
 # Trace the chains and write the cell wrappers
 start=$EPOCHREALTIME
-arguments=(--netlist "$work/source.v" --chains "$work/chains.txt" --kit "$kit" --work "$work")
-[ $selftest -eq 1 ] && arguments+=(--break-chain "$break_chain")
+arguments=(--netlist "$work/source.v" --chains "$work/chains.txt" --kit "$kit" --macros macros --work "$work")
+[ $selftest -eq 1 ] && arguments+=(--break-chain "$break_chain" --break-macro)
 python3 tests/scan/scan_netlist.py "${arguments[@]}" || give_up "the netlist could not be prepared"
 printf 'prepared in %.1f s\n' "$(echo "$EPOCHREALTIME - $start" | bc)"
 
@@ -86,6 +88,7 @@ files=$work/files.f
 ls "$kit"/asap7sc7p5t_*.v > "$files"
 echo "$root/$work/cells.v" >> "$files"
 ls "$root"/macros/*.v >> "$files"
+echo "$root/$work/probes.v" >> "$files"
 echo "$root/$work/netlist.v" >> "$files"
 echo "$root/tests/scan/scan_shift_tb.sv" >> "$files"
 
@@ -143,6 +146,30 @@ while read -r chain length parity; do
     [ -n "$notes" ] && echo "      shift: $notes"
   fi
 done < "$work/expected.txt"
+
+# Judge each macro by its enable probe
+victim=""
+[ $selftest -eq 1 ] && victim=$(head -n 1 "$work/macros.txt" | awk '{print $1}')
+while read -r name cell; do
+  result=$(grep -F "$name" "$log" | grep "^MACRO .* \\(PASS\\|FAIL\\) " | head -n 1)
+  if [ -n "$victim" ] && [ "$name" = "$victim" ]; then
+    if [ $finished -eq 1 ] && [[ $result == *" FAIL "* ]]; then
+      printf 'PASS  macro %s failed as it must: %s\n' "$name" "${result#* FAIL }"
+      passed=$((passed + 1))
+    else
+      printf 'FAIL  macro %s was given a toggling write enable but did not fail: %s\n' "$name" "${result:-no probe result}"
+      failed=$((failed + 1))
+    fi
+  elif [ $finished -eq 1 ] && [[ $result == *" PASS "* ]]; then
+    printf 'PASS  macro %s  %s\n' "$name" "${result#* PASS }"
+    passed=$((passed + 1))
+  else
+    printf 'FAIL  macro %s  %s\n' "$name" "${result:-no probe result}"
+    grep -F "$name" "$log" | grep -v ' \(PASS\|FAIL\) ' | head -n 3 | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+done < "$work/macros.txt"
+[ -s "$work/macros.txt" ] || { echo "FAIL  no macro found in the netlist"; failed=$((failed + 1)); }
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]
