@@ -221,10 +221,14 @@ eqcheck: $(BUILD)/stitch.odb
 	$(call run_eqcheck,$(abspath $(realpath $(BUILD_ROOT))/$(DESIGN)/eqcheck),$(BUILD)/stitch.v)
 
 # Scan shift of the stitched netlist and four-state runs of the RTL
-.PHONY: scan-shift fourstate
+.PHONY: scan-shift scan-shift-fails fourstate
 
 scan-shift: $(BUILD)/stitch.odb
 	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains.txt $(BUILD)/stitch.v
+
+# The same test must fail on a copy with one chain and one macro write enable broken
+scan-shift-fails: $(BUILD)/stitch.odb
+	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --selftest --chains $(BUILD)/scan_chains.txt $(BUILD)/stitch.v
 
 fourstate:
 	SIM_FOURSTATE="$(SIM_FOURSTATE)" tests/run_fourstate.sh

@@ -48,6 +48,10 @@ step signoff-function signoff_step build/ci/function --only lock,design,bench,co
 step flow make ci-flow
 step floorplan-check-fails make check-floorplan-fails
 
+# Scan shift of the stitched netlist, and its failure on a broken chain and macro enable
+step scan-shift make scan-shift
+step scan-shift-fails make scan-shift-fails
+
 # Equivalence of the stitched netlist with the RTL
 step eqcheck make eqcheck
 
