@@ -233,5 +233,16 @@ scan-shift-fails: $(BUILD)/stitch.odb
 fourstate:
 	SIM_FOURSTATE="$(SIM_FOURSTATE)" tests/run_fourstate.sh
 
+# ECO revision's RTL: the frozen RTL with the ECO patch, in a copy
+.PHONY: eco-rtl
+
+ECO_ROOT := $(BUILD_ROOT)/eco
+
+eco-rtl:
+	rm -rf $(ECO_ROOT)/rtl
+	mkdir -p $(ECO_ROOT)
+	cp -r rtl $(ECO_ROOT)/rtl
+	cd $(ECO_ROOT) && patch -p1 -F0 --no-backup-if-mismatch < $(abspath eco/rtl.patch)
+
 clean:
 	rm -rf $(BUILD)

@@ -362,3 +362,45 @@ cells, which with the 46,888.4 um2 of macros sets the core at 380.322 x
 382.482 x 287.550 um (109,983 um2). The floorplan script holds this
 outline fixed from the freeze on. A later RTL change needs a reason from a
 report, a review finding or a failing test.
+
+ECO revision
+------------
+
+In the ECO revision two of the eight slots are reserved for block 0 and
+the newest block, the block of the snapshot's last token (``(snapshot -
+1) / 16`` rounded down). Both leave the ranking. The selector keeps the
+six highest scores of the other blocks below the snapshot in slots 0 to
+5, in order of falling score with a tie to the lower block number, and
+leaves slots 6 and 7 of the ranking unused. Slot 6 then holds block 0
+whenever the snapshot is 1 or more, and slot 7 holds the newest block
+whenever that is not block 0, which is a snapshot of 17 or more. A slot
+without a block is empty, so no block is gathered twice and a snapshot of
+0 selects nothing.
+
+============ ================================== ======= =======
+Snapshot     Slots 0 to 5                       Slot 6  Slot 7
+============ ================================== ======= =======
+0            empty                              empty   empty
+1 to 16      empty                              0       empty
+17 to 32     empty                              0       1
+33 to 112    blocks 1 to n-2 by falling score   0       n-1
+113 to 1024  best six of blocks 1 to n-2        0       n-1
+============ ================================== ======= =======
+
+Here ``n`` is the number of blocks below the snapshot (the snapshot
+divided by 16, rounded up), and slots that the ranking does not fill are
+empty. Slots are processed and reported in slot order as in the
+base revision, so block 0 and the newest block come after the ranked
+blocks, and a head's result header gives their block numbers and valid
+bits in the fields of slots 6 and 7.
+
+The change touches two places. The selector ranks a score only when its
+block is not block 0 and it is not the group's last score, which is the
+newest block because the scorer streams the blocks in ascending order. The
+gather controller writes block 0 and the newest block, with their valid
+bits, into slots 6 and 7 of the group context as it takes the selection.
+The schedule, the masking of tokens at and above the snapshot and the
+cycle count of a group are unchanged.
+
+The frozen RTL stays as it is. The ECO revision's RTL is the frozen RTL
+with the patch ``eco/rtl.patch`` applied to a copy (``make eco-rtl``).
