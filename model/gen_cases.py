@@ -141,6 +141,10 @@ class Case:
     def beats(self):
         return sum(1 for kind, _ in self.lines if kind == "E")
 
+    @property
+    def tc_beats(self):
+        return sum(1 for kind, text in self.lines if kind == "text" and text.startswith("T "))
+
     def restart(self):
         """Core reset between two parts of a case, with nothing in flight."""
         self.comment("core reset before the next part, every beat and packet through")
@@ -352,16 +356,20 @@ def case_snapshot(variant):
     data = Data(103)
     topics = data.topics(8)
 
-    # No append is queued until the first group has returned a beat, so its
-    # snapshot is 0 whatever the timing.
-    case.comment("empty cache, count 0")
+    # No append is queued until the second group has returned a beat, so both
+    # snapshots are 0 whatever the timing. The second group's empty list is
+    # ready a few cycles before the first group leaves the gather, so it waits
+    # for the handover.
+    case.comment("empty cache, count 0, twice in a row")
     group = case.send_group(0x5A01, 0, data.queries(topics))
+    case.expect_group(group)
+    group = case.send_group(0x5A04, 0, Data(115).queries(topics))
     case.expect_group(group)
 
     # The group is sent to idle lanes before any of its 40 tokens. It must
     # wait for the count, and no later token exists, so the snapshot is 40.
     case.comment("query before its appends, partial newest block, three blocks of deep cancellation")
-    case.command("WAIT_OUT 72")
+    case.command(f"WAIT_OUT {2 * am.BEATS_PER_GROUP}")
     group = case.send_group(0x5A02, 40, cancellation_queries())
     case.command("NGAP 600")
     queue_tokens(case, cancellation_tokens(data.rng))
@@ -369,7 +377,7 @@ def case_snapshot(variant):
     assert result.slots == [0, 2, 1]
 
     case.comment("appends done before a query whose count is lower, seven blocks")
-    case.command("WAIT_OUT 73")
+    case.command(f"WAIT_OUT {2 * am.BEATS_PER_GROUP + 1}")
     queue_tokens(case, data.cache(70, topics[3:]))
     case.command("WAIT_N")
     case.command("DELAY 300")
@@ -437,6 +445,8 @@ def case_reset_core(variant):
 
 RESET_NOC_FIRST = 40
 RESET_NOC_LOW = 30
+RESET_NOC_LONG = 120
+RESET_NOC_AFTER_LONG = 5
 
 
 def case_reset_noc(variant):
@@ -476,9 +486,24 @@ def case_reset_noc(variant):
     case.command("WAIT_N")
     case.command("DELAY 300")
 
+    # The core side sees the acknowledge stay high after its request falls,
+    # so it raises the request again about every 36 core cycles until the
+    # NoC side leaves reset.
+    case.comment(f"NoC reset held for {RESET_NOC_LONG} NoC cycles with 3 beats of a token taken")
+    late = Data(116)
+    partial = late.block_tokens(topics[5], 1)[0]
+    case.noc(am.token_beats(*partial)[:3])
+    case.command("WAIT_N")
+    case.command("DELAY 100")
+    case.command(f"RESET_NOC {RESET_NOC_LONG}")
+    case.tile.noc_reset()
+    queue_tokens(case, late.cache(RESET_NOC_AFTER_LONG, topics[6:]))
+    case.command("WAIT_N")
+    case.command("DELAY 300")
+
     group = case.send_group(0x4E01, 30, data.queries(topics))
     result = case.expect_group(group)
-    assert result.snapshot == committed + 40
+    assert result.snapshot == committed + 40 + RESET_NOC_AFTER_LONG
 
     case.restart()
     noc_reset_group_part(case)
@@ -631,6 +656,51 @@ def case_append_scoring(variant):
     return case
 
 
+# unit events that the model does not count
+
+def fp32_normal(x):
+    return 0 < (x >> 23) & 0xFF < 0xFF
+
+
+def fp32_mul_carries(a, b):
+    """Normal operands whose significand product rounds up to 2^24, giving a normal result."""
+    if not (fp32_normal(a) and fp32_normal(b) and fp32_normal(am.fp32_mul(a, b))):
+        return False
+    product = ((a & 0x7FFFFF) | 0x800000) * ((b & 0x7FFFFF) | 0x800000)
+    shift = product.bit_length() - 24
+    kept = product >> shift
+    rest = product - (kept << shift)
+    half = 1 << (shift - 1)
+    return kept == (1 << 24) - 1 and (rest > half or (rest == half and kept & 1))
+
+
+def unit_events(queries, tokens, score_scale):
+    """Overflow of a BF16 x FP8 product and of a q.k sum, and rounding carries of the FP32 multiplies."""
+    events = {"product_overflow": 0, "sum_overflow": 0, "mul_carry": 0}
+    for query in queries:
+        for key, _ in tokens:
+            level = []
+            for d in range(am.DIMS):
+                product = am.bf16_fp8_product(query[d], key[d])
+                finite = 0 < (query[d] >> 7) & 0xFF < 0xFF and not am.fp8_is_nan(key[d]) and key[d] & 0x7F
+                events["product_overflow"] += bool(finite and am.fp32_is_inf(product))
+                level.append(product)
+            while len(level) > 1:
+                sums = []
+                for a, b in zip(level[0::2], level[1::2]):
+                    total = am.fp32_add(a, b)
+                    finite = (a >> 23) & 0xFF != 0xFF and (b >> 23) & 0xFF != 0xFF
+                    events["sum_overflow"] += bool(finite and am.fp32_is_inf(total))
+                    sums.append(total)
+                level = sums
+            s = am.fp32_mul(score_scale, level[0])
+            events["mul_carry"] += fp32_mul_carries(score_scale, level[0]) + fp32_mul_carries(s, am.LOG2E)
+    return events
+
+
+# SCORE_SCALE 4 ln 2: a q.k of 0.5 gives s = 2 ln 2, and s x LOG2E rounds up to 2.0
+CARRY_SCALE = 0x40317218
+
 FP_EXTREMES_EVENTS = ("rescale_flush", "rescale_nonfinite", "y_limited", "y_nan", "p_zero",
                       "m_nan", "m_inf", "z_inf", "z_nan", "key_nan", "value_nan", "s_overflow")
 
@@ -719,6 +789,18 @@ def case_fp_extremes(variant):
     result = case.expect_group(group)
     assert result.slots == list(range(8)), "all-zero block scores must rank in block order"
 
+    # Head 0 sees q.k = 0.5 exactly in block 0, whose keys hold 0.5 in
+    # dimension 0 and subnormals elsewhere. Head 1 multiplies every key by
+    # 2^126, so products of the larger keys overflow and sums of the smaller
+    # ones overflow in the adder tree.
+    case.comment("scale 4 ln 2: a rounding carry in s x LOG2E, products and q.k sums past FP32 range")
+    case.config(am.REG_SCORE_SCALE, CARRY_SCALE)
+    third = [head(one, lambda d: 0x0000), tuple(bf16(signs_a[d] * 2.0 ** 126) for d in range(am.DIMS))] + queries[2:]
+    group = case.send_group(0xFE03, 128, third)
+    case.expect_group(group)
+    events = unit_events(third[:2], tokens, CARRY_SCALE)
+    assert all(events.values()), f"fp_extremes misses unit events {events}"
+
     missing = [name for name in FP_EXTREMES_EVENTS if not case.stats.get(name)]
     assert not missing, f"fp_extremes misses {missing}"
     assert not first_stats.get("key_nan") and first_stats.get("rescale_flush")
@@ -804,6 +886,15 @@ def case_backpressure(variant):
     case.command("WAIT_OUT 66")
     case.command("READY low")
     case.command(f"DELAY {5 * head_cycles() // 2 - 120}")
+    case.command("READY random 60")
+
+    # Beat 7 of head 5 waits in the port register and beat 8 in the assembly
+    # register. The drain of head 5 is then complete, so head 6 runs to its
+    # end and its header waits for the assembly register.
+    case.comment("hold the last two beats of head 5 of the second group until head 6 has ended")
+    case.command(f"WAIT_OUT {am.BEATS_PER_GROUP + 5 * am.BEATS_PER_HEAD + 7}")
+    case.command("READY low")
+    case.command(f"DELAY {head_cycles() + 300}")
     case.command("READY random 60")
     case.command("WAIT_OUT 144")
     case.command("END")
@@ -1033,10 +1124,17 @@ def cut_packet_part(case, variant):
     queries, scales = cut_packet_queries(data, topics, coded=True)
     header = am.query_header(0xC704, 50)
     payload = am.query_payload(queries)
+    first_payload = case.tc_beats + 1
     queue_packet(case, [header] + payload)
     for beat in [header] + payload[:variant]:
         case.tile.tc_beat(beat)
     case.command("DELAY 40")
+
+    # The bench counts the payload beats taken before the port closed and
+    # keeps that alternative alone, so a beat lost or decoded twice at the
+    # reset cannot pass as another count.
+    case.comment("the alternative is the count of payload beats taken before the reset")
+    case.command(f"PICK_T {first_payload}")
     case.cut()
     case.command("RESET_CORE 8")
 

@@ -11,8 +11,9 @@ Builds the top-level testbench with Verilator under build/bench/ and runs
 the cases tests/cases/NAME.txt (all of them when no NAME is given).
 --selftest instead runs one case (NAME, default first_group), which must
 pass, and then two spoiled copies of it, one with a bit flipped in its
-first expected beat and one without its last expected beat. It passes when
-the bench fails both copies for those reasons.
+first expected beat and one without its last expected beat. It also runs
+config_packets, which must pass, and a copy whose PICK_T count is one
+higher. It passes when the bench fails the three copies for those reasons.
 TEXT
 }
 
@@ -140,17 +141,31 @@ else
   last_line=$(grep -n '^E ' "tests/cases/$base.txt" | tail -n 1 | cut -d: -f1)
   sed "${last_line}d" "tests/cases/$base.txt" > "$folder/tests/cases/$dropped.txt"
 
-  # The spoiled copies prove something only when the case itself passes
-  run_case "$base" . "$build/$base.log"
-  printf '%s  %-24s %6.2f s  unspoiled case\n' "$verdict" "$base" "$seconds"
-  if [ $verdict = FAIL ]; then
-    show_error "$build/$base.log"
-    echo "the self-test needs a case that passes"
+  # Name the alternative of one payload beat fewer at the cut packet's reset
+  cut_case=config_packets
+  picked=${cut_case}_picked
+  awk '!done && $1 == "PICK_T" { $2 = $2 + 1; done = 1 } { print }' \
+    "tests/cases/$cut_case.txt" > "$folder/tests/cases/$picked.txt"
+  if cmp -s "tests/cases/$cut_case.txt" "$folder/tests/cases/$picked.txt"; then
+    echo "no PICK_T line in tests/cases/$cut_case.txt to spoil"
     echo "0 passed, 1 failed"
     exit 1
   fi
 
-  for spoiled in "$flipped:matches no live alternative" "$dropped:unexpected tc_out beat"; do
+  # The spoiled copies prove something only when the cases themselves pass
+  for unspoiled in "$base" "$cut_case"; do
+    run_case "$unspoiled" . "$build/$unspoiled.log"
+    printf '%s  %-24s %6.2f s  unspoiled case\n' "$verdict" "$unspoiled" "$seconds"
+    if [ $verdict = FAIL ]; then
+      show_error "$build/$unspoiled.log"
+      echo "the self-test needs cases that pass"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+
+  for spoiled in "$flipped:matches no live alternative" "$dropped:unexpected tc_out beat" \
+                 "$picked:matches no live alternative"; do
     name=${spoiled%%:*}
     message=${spoiled#*:}
     log=$build/selftest/$name.log
