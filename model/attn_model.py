@@ -14,6 +14,7 @@ TOKENS_MAX = 1024
 BLOCK_TOKENS = 16
 BLOCKS = TOKENS_MAX // BLOCK_TOKENS
 SLOTS = 8
+ECO_RANKED = 6
 HEADS = 8
 DIMS = 64
 BEATS_PER_HEAD = 9
@@ -306,10 +307,25 @@ def group_sum(queries, query_shift):
     return summed
 
 
-def select_blocks(scores):
-    """Slot order of the eight best blocks; ties go to the lower block."""
-    ranked = sorted(range(len(scores)), key=lambda n: (-scores[n], n))
-    return ranked[:SLOTS]
+def select_blocks(scores, eco=False):
+    """Blocks in slot order, from the scores of the blocks below the snapshot.
+
+    The base revision ranks every block into the eight slots. The ECO
+    revision ranks blocks 1 to n-2 into slots 0 to 5 and reserves slot 6
+    for block 0 and slot 7 for the newest block n-1 (n >= 2). Its list
+    always has eight entries, None for an empty slot. Ties go to the lower
+    block in both.
+    """
+    if not eco:
+        ranked = sorted(range(len(scores)), key=lambda n: (-scores[n], n))
+        return ranked[:SLOTS]
+
+    blocks = len(scores)
+    ranked = sorted(range(1, blocks - 1), key=lambda n: (-scores[n], n))[:ECO_RANKED]
+    slots = ranked + [None] * (ECO_RANKED - len(ranked))
+    slots.append(0 if blocks >= 1 else None)
+    slots.append(blocks - 1 if blocks >= 2 else None)
+    return slots
 
 
 # one head
@@ -438,8 +454,8 @@ def field(value, low, width):
 def head_beats(tag, head, snapshot, slots, flags, result):
     header = field(tag, 0, 16) | field(head, 16, 3) | field(snapshot, 32, 11)
     for i, block in enumerate(slots):
-        header |= field(block, 48 + 6 * i, 6)
-    header |= field((1 << len(slots)) - 1, 96, 8)
+        if block is not None:
+            header |= field(block, 48 + 6 * i, 6) | field(1, 96 + i, 1)
     header |= field(flags | (SCORE_CLAMPED if result.clamped else 0), 104, 8)
     header |= field(result.m, 128, 32) | field(result.l, 160, 32)
     beats = [header]
@@ -539,9 +555,13 @@ _group_cache = {}
 
 
 class Tile:
-    """Architectural state of one tile, advanced in the order of events."""
+    """Architectural state of one tile, advanced in the order of events.
 
-    def __init__(self):
+    eco=True selects as the ECO revision does, with slots 6 and 7 reserved.
+    """
+
+    def __init__(self, eco=False):
+        self.eco = eco
         self.core_reset()
 
     def core_reset(self):
@@ -650,7 +670,7 @@ class Tile:
         # repeated groups recur across the variants of one case
         cache_key = (tuple((t.key, t.value, t.pool_shift) for t in self.tokens[:snapshot]),
                      group.tag, group.count, tuple(group.queries), group.score_scale,
-                     group.query_shift, group.flags)
+                     group.query_shift, group.flags, self.eco)
         cached = _group_cache.get(cache_key)
         if cached is None:
             events = {}
@@ -666,10 +686,14 @@ class Tile:
         g = group_sum(group.queries, group.query_shift)
         pooled = self.pooled_keys(snapshot)
         scores = [sum(g[d] * key[d] for d in range(DIMS)) for key in pooled]
-        slots = select_blocks(scores)
+        slots = select_blocks(scores, self.eco)
 
+        # an empty slot keeps its place in the schedule and adds no token
         blocks = []
         for n in slots:
+            if n is None:
+                blocks.append([])
+                continue
             tokens = self.tokens[BLOCK_TOKENS * n:min(BLOCK_TOKENS * (n + 1), snapshot)]
             blocks.append([(token.key, token.value) for token in tokens])
 
@@ -691,6 +715,7 @@ def decode_header(beat):
         "head": (beat >> 16) & 7,
         "count": (beat >> 32) & 0x7FF,
         "blocks": [(beat >> (48 + 6 * i)) & 0x3F for i in range(SLOTS) if slots_valid >> i & 1],
+        "slots": [(beat >> (48 + 6 * i)) & 0x3F if slots_valid >> i & 1 else None for i in range(SLOTS)],
         "slot_valid": slots_valid,
         "flags": (beat >> 104) & 0xFF,
         "m": (beat >> 128) & 0xFFFFFFFF,

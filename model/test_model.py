@@ -658,8 +658,8 @@ def group_against_softmax(c):
                      f"snapshot {snapshot} head {head}: m")
 
 
-def make_tile_with(tokens, pool_shift=6):
-    tile = am.Tile()
+def make_tile_with(tokens, pool_shift=6, eco=False):
+    tile = am.Tile(eco)
     if pool_shift != 6:
         tile.config_write(am.REG_POOL_SHIFT, pool_shift)
     for key, value in tokens:
@@ -778,6 +778,161 @@ def result_beats(c):
     token = am.token_beats(key, value)
     c.expect(token[1] & 0xFF == 8 and token[9] >> 56 == 64 + 15, "token beat layout")
     c.expect(am.decode_token_beats(token) == (key, value), "token beats round trip")
+
+
+# ECO revision selection
+
+def best_of(scores, candidates, count):
+    """Repeated search for the highest score, the lower block winning a tie."""
+    remaining = list(candidates)
+    chosen = []
+    while remaining and len(chosen) < count:
+        best = remaining[0]
+        for n in remaining:
+            if scores[n] > scores[best]:
+                best = n
+        chosen.append(best)
+        remaining.remove(best)
+    return chosen
+
+
+def nearest_fp8(value):
+    return min((code for code in range(256) if not math.isnan(FP8_FLOAT[code])),
+               key=lambda code: abs(FP8_FLOAT[code] - value))
+
+
+def eco_table_slots(snapshot, scores):
+    """Slots 0 to 7 for a snapshot, row by row from the ECO revision's table."""
+    n = -(-snapshot // 16)
+    if snapshot == 0:
+        return [None] * 8
+    if snapshot <= 16:
+        return [None] * 6 + [0, None]
+    if snapshot <= 32:
+        return [None] * 6 + [0, 1]
+    ranked = best_of(scores, range(1, n - 1), 6)
+    if snapshot <= 112:
+        assert len(ranked) == n - 2 <= 5
+    else:
+        assert len(ranked) == 6
+    return ranked + [None] * (6 - len(ranked)) + [0, n - 1]
+
+
+@check
+def eco_selection_table(c):
+    rng = random.Random(20)
+    snapshots = [0, 1, 2, 15, 16, 17, 18, 31, 32, 33, 34, 48, 49, 97, 111, 112,
+                 113, 114, 128, 129, 500, 1008, 1009, 1023, 1024]
+    first = True
+    for snapshot in snapshots:
+        blocks = -(-snapshot // 16)
+        for trial in range(40):
+            spread = rng.choice([1, 3, 1000])
+            scores = [rng.randint(-spread, spread) for _ in range(blocks)]
+            got = am.select_blocks(scores, eco=True)
+            if first and blocks >= 3:
+                got = c.result(got, bad=lambda v: v[6:] + v[:6])
+                first = False
+            expected = eco_table_slots(snapshot, scores)
+            c.expect(got == expected, f"snapshot {snapshot}, scores {scores}: {got}, expected {expected}")
+            used = [n for n in got if n is not None]
+            c.expect(len(used) == len(set(used)), f"snapshot {snapshot}: a block in two slots {got}")
+
+    # the base selection is unchanged by the option
+    for trial in range(100):
+        scores = [rng.randint(-3, 3) for _ in range(rng.randint(0, 64))]
+        c.expect(am.select_blocks(scores) == best_of(scores, range(len(scores)), 8),
+                 f"base selection of {scores}")
+
+
+@check
+def eco_selection_ties(c):
+    cases = [
+        # ties among the ranked blocks go to the lower block
+        ([0, 5, 7, 7, 1, 7, 2, 3, 4, 0], [2, 3, 5, 1, 8, 7, 0, 9]),
+        # block 0 and the newest block with the highest scores stay in slots 6 and 7
+        ([100, 1, 2, 3, 4, 5, 6, 7, 100], [7, 6, 5, 4, 3, 2, 0, 8]),
+        # a ranked block tied with block 0 takes slot 0, block 0 keeps slot 6
+        ([9, 1, 2, 3, 9, 5, 6, 0, 9, 9], [4, 8, 6, 5, 3, 2, 0, 9]),
+        # a tie at the cut between the sixth and seventh ranked blocks
+        ([0, 9, 8, 7, 6, 5, 4, 1, 2, 4, 3, 0], [1, 2, 3, 4, 5, 6, 0, 11]),
+        # block 0 and the newest block with the lowest scores
+        ([-50, 3, 1, 2, -50], [1, 3, 2, None, None, None, 0, 4]),
+        # all scores equal, as with a group sum of zero
+        ([0] * 64, [1, 2, 3, 4, 5, 6, 0, 63]),
+    ]
+    for index, (scores, expected) in enumerate(cases):
+        got = am.select_blocks(scores, eco=True)
+        if index == 0:
+            got = c.result(got, bad=lambda v: [v[1], v[0]] + v[2:])
+        c.expect(got == expected, f"scores {scores}: {got}, expected {expected}")
+
+    base = am.select_blocks([100, 1, 2, 3, 4, 5, 6, 7, 100])
+    c.expect(base[:2] == [0, 8], f"base revision ranks block 0 and the newest block first: {base}")
+
+
+@check
+def eco_result_beats(c):
+    rng = random.Random(21)
+    topics = [[rng.gauss(0, 1) for _ in range(64)] for _ in range(4)]
+    tokens = []
+    for t in range(129):
+        block = t // 16
+        topic = topics[0] if block in (0, 7) else topics[1 + block % 3]
+        strength = 1.5 if block in (0, 7) else 0.5
+        key = bytes(nearest_fp8(strength * topic[d] + rng.gauss(0, 0.3)) for d in range(64))
+        value = bytes(random_fp8(rng, 1.0) for _ in range(64))
+        tokens.append((key, value))
+    eco = make_tile_with(tokens, eco=True)
+    base = make_tile_with(tokens)
+    query = [tuple(am.fp32_to_bf16(bits_of(topics[0][d] + rng.gauss(0, 0.5))) for d in range(64))
+             for _ in range(8)]
+    scale = 0x3E000000
+
+    first = True
+    for snapshot in (0, 1, 9, 16, 17, 20, 32, 33, 36, 112, 113, 129):
+        group = am.Group(0x0EC0 + snapshot, 0, query, scale, 3, am.PACKET_ERROR)
+        result = eco.run_group(group, snapshot=snapshot)
+        expected = eco_table_slots(snapshot, result.scores)
+        c.expect(result.slots == expected, f"snapshot {snapshot}: slots {result.slots}, expected {expected}")
+        valid = sum(1 << i for i, n in enumerate(expected) if n is not None)
+
+        # heads over the selected blocks in slot order, masked at the snapshot
+        blocks = [[] if n is None else [tokens[t] for t in range(16 * n, min(16 * n + 16, snapshot))]
+                  for n in expected]
+        for head in range(8):
+            beat = result.beats[9 * head]
+            if first and snapshot == 36:
+                beat = c.result(beat, bad=lambda v: v ^ (1 << 102))
+                first = False
+            header = am.decode_header(beat)
+            c.expect(header["slots"] == expected and header["slot_valid"] == valid
+                     and header["count"] == snapshot and header["head"] == head,
+                     f"snapshot {snapshot} head {head}: header {header}")
+            empty_fields = [(beat >> (48 + 6 * i)) & 0x3F for i, n in enumerate(expected) if n is None]
+            c.expect(not any(empty_fields), f"snapshot {snapshot}: empty slot fields not 0")
+            want = am.attend_head(query[head], blocks, scale)
+            c.expect(header["m"] == want.m and header["l"] == want.l
+                     and result.heads[head].acc == want.acc, f"snapshot {snapshot} head {head}: result")
+
+        # block 0 as the newest block is gathered once, and the heads match the base revision's
+        if 1 <= snapshot <= 16:
+            other = base.run_group(group, snapshot=snapshot)
+            c.expect(other.slots == [0] and [h.m for h in other.heads] == [h.m for h in result.heads]
+                     and [h.l for h in other.heads] == [h.l for h in result.heads]
+                     and [h.acc for h in other.heads] == [h.acc for h in result.heads],
+                     f"snapshot {snapshot}: heads differ from the base revision")
+            twice = am.attend_head(query[0], [blocks[6], blocks[6]], scale)
+            c.expect(twice.l != result.heads[0].l, f"snapshot {snapshot}: gathering block 0 twice goes unseen")
+
+    # block 0 and a newest block of one token with the highest scores keep slots 6 and 7
+    group = am.Group(1, 0, query, scale, 3, 0)
+    result = eco.run_group(group, snapshot=113)
+    top = sorted(range(8), key=lambda n: -result.scores[n])[:2]
+    c.expect(sorted(top) == [0, 7] and result.slots[6:] == [0, 7],
+             f"newest block of one token: scores {result.scores}, slots {result.slots}")
+    c.expect(sorted(base.run_group(group, snapshot=113).slots[:2]) == [0, 7],
+             "the base revision ranks block 0 and the newest block first")
 
 
 def main():

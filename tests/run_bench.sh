@@ -5,10 +5,13 @@ set -u -o pipefail
 
 usage() {
   cat <<'TEXT'
-Usage: tests/run_bench.sh [--selftest] [NAME ...]
+Usage: tests/run_bench.sh [--rtl DIR] [--cases DIR] [--build DIR] [--selftest] [NAME ...]
 
 Builds the top-level testbench with Verilator under build/bench/ and runs
 the cases tests/cases/NAME.txt (all of them when no NAME is given).
+--rtl builds from the RTL in DIR instead of rtl/, --cases runs the cases
+in DIR instead of tests/cases/, and --build puts the build and the logs
+in DIR instead of build/bench/. Give each RTL folder its own build folder.
 --selftest instead runs one case (NAME, default first_group), which must
 pass, and then two spoiled copies of it, one with a bit flipped in its
 first expected beat and one without its last expected beat. It also runs
@@ -17,31 +20,78 @@ higher. It passes when the bench fails the three copies for those reasons.
 TEXT
 }
 
+caller=$PWD
 root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root" || exit 2
 
 build=build/bench
-binary=$build/obj/melksham_attn_tb
+rtl=rtl
+cases=tests/cases
 period_ns=1.176
 selftest=0
 names=()
 
-for argument in "$@"; do
-  case "$argument" in
-    --selftest) selftest=1 ;;
-    -h|--help) usage; exit 0 ;;
-    -*) echo "unknown option $argument"; usage; exit 2 ;;
-    *) names+=("$argument") ;;
+# Take folder options relative to the caller's directory
+absolute() {
+  case "$1" in
+    /*) echo "$1" ;;
+    *) echo "$caller/$1" ;;
   esac
+}
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --selftest) selftest=1 ;;
+    --rtl|--cases|--build)
+      if [ $# -lt 2 ]; then
+        echo "$1 needs a folder"; usage; exit 2
+      fi
+      declare "${1#--}=$(absolute "$2")"
+      shift ;;
+    -h|--help) usage; exit 0 ;;
+    -*) echo "unknown option $1"; usage; exit 2 ;;
+    *) names+=("$1") ;;
+  esac
+  shift
 done
 
-# Build the bench once
+cd "$root" || exit 2
+binary=$build/obj/melksham_attn_tb
+case "$binary" in
+  /*) binary_path=$binary ;;
+  *) binary_path=$root/$binary ;;
+esac
+
+for folder in "$rtl" "$cases"; do
+  if [ ! -d "$folder" ]; then
+    echo "no folder $folder"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+if [ ! -f "$rtl/attn_pkg.sv" ]; then
+  echo "no attn_pkg.sv in $rtl"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# The bench opens tests/cases/NAME.txt from its working directory, so
+# another case folder is run from a root folder that links it there.
 mkdir -p "$build"
-files=(rtl/attn_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/attn_pkg.sv ] || files+=("$file")
+if [ "$(cd "$cases" && pwd)" = "$root/tests/cases" ]; then
+  case_root=.
+else
+  case_root=$build/root
+  mkdir -p "$case_root/tests"
+  ln -sfn "$(cd "$cases" && pwd)" "$case_root/tests/cases"
+fi
+
+# Build the bench once
+files=("$rtl/attn_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/attn_pkg.sv" ] || files+=("$file")
 done
 files+=(macros/*.v tb/*.sv)
+echo "RTL from $rtl, cases from $cases"
 
 echo "building the testbench in $build/obj (log $build/verilator.log)"
 start=$EPOCHREALTIME
@@ -62,7 +112,7 @@ failed=0
 run_case() {
   local name=$1 folder=$2 log=$3
   local begin=$EPOCHREALTIME
-  (cd "$folder" && "$root/$binary" +test="$name" +period_ns=$period_ns) > "$log" 2>&1
+  (cd "$folder" && "$binary_path" +test="$name" +period_ns=$period_ns) > "$log" 2>&1
   local status=$?
   seconds=$(echo "$EPOCHREALTIME - $begin" | bc)
 
@@ -83,12 +133,12 @@ show_error() {
 
 if [ $selftest -eq 0 ]; then
   if [ ${#names[@]} -eq 0 ]; then
-    for file in tests/cases/*.txt; do
+    for file in "$cases"/*.txt; do
       [ -e "$file" ] && names+=("$(basename "$file" .txt)")
     done
   fi
   if [ ${#names[@]} -eq 0 ]; then
-    echo "no case files in tests/cases"
+    echo "no case files in $cases"
     echo "0 passed, 1 failed"
     exit 1
   fi
@@ -96,12 +146,12 @@ if [ $selftest -eq 0 ]; then
   total=$EPOCHREALTIME
   for name in "${names[@]}"; do
     log=$build/$name.log
-    if [ ! -f "tests/cases/$name.txt" ]; then
-      echo "FAIL  $name  (no tests/cases/$name.txt)"
+    if [ ! -f "$cases/$name.txt" ]; then
+      echo "FAIL  $name  (no $cases/$name.txt)"
       failed=$((failed + 1))
       continue
     fi
-    run_case "$name" . "$log"
+    run_case "$name" "$case_root" "$log"
     printf '%s  %-16s %6.2f s  %s\n' "$verdict" "$name" "$seconds" "$log"
     if [ $verdict = PASS ]; then
       passed=$((passed + 1))
@@ -113,8 +163,8 @@ if [ $selftest -eq 0 ]; then
   printf 'all runs %.1f s\n' "$(echo "$EPOCHREALTIME - $total" | bc)"
 else
   base=${names[0]:-first_group}
-  if [ ! -f "tests/cases/$base.txt" ]; then
-    echo "no tests/cases/$base.txt to spoil"
+  if [ ! -f "$cases/$base.txt" ]; then
+    echo "no $cases/$base.txt to spoil"
     echo "0 passed, 1 failed"
     exit 1
   fi
@@ -135,26 +185,31 @@ else
       }
       done = 1
     }
-    { print }' "tests/cases/$base.txt" > "$folder/tests/cases/$flipped.txt"
+    { print }' "$cases/$base.txt" > "$folder/tests/cases/$flipped.txt"
 
   # Drop the last expected beat
-  last_line=$(grep -n '^E ' "tests/cases/$base.txt" | tail -n 1 | cut -d: -f1)
-  sed "${last_line}d" "tests/cases/$base.txt" > "$folder/tests/cases/$dropped.txt"
+  last_line=$(grep -n '^E ' "$cases/$base.txt" | tail -n 1 | cut -d: -f1)
+  sed "${last_line}d" "$cases/$base.txt" > "$folder/tests/cases/$dropped.txt"
 
   # Name the alternative of one payload beat fewer at the cut packet's reset
   cut_case=config_packets
   picked=${cut_case}_picked
+  if [ ! -f "$cases/$cut_case.txt" ]; then
+    echo "no $cases/$cut_case.txt, which the self-test needs"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
   awk '!done && $1 == "PICK_T" { $2 = $2 + 1; done = 1 } { print }' \
-    "tests/cases/$cut_case.txt" > "$folder/tests/cases/$picked.txt"
-  if cmp -s "tests/cases/$cut_case.txt" "$folder/tests/cases/$picked.txt"; then
-    echo "no PICK_T line in tests/cases/$cut_case.txt to spoil"
+    "$cases/$cut_case.txt" > "$folder/tests/cases/$picked.txt"
+  if cmp -s "$cases/$cut_case.txt" "$folder/tests/cases/$picked.txt"; then
+    echo "no PICK_T line in $cases/$cut_case.txt to spoil"
     echo "0 passed, 1 failed"
     exit 1
   fi
 
   # The spoiled copies prove something only when the cases themselves pass
   for unspoiled in "$base" "$cut_case"; do
-    run_case "$unspoiled" . "$build/$unspoiled.log"
+    run_case "$unspoiled" "$case_root" "$build/$unspoiled.log"
     printf '%s  %-24s %6.2f s  unspoiled case\n' "$verdict" "$unspoiled" "$seconds"
     if [ $verdict = FAIL ]; then
       show_error "$build/$unspoiled.log"
