@@ -9,6 +9,12 @@ PLACE_CPUS ?= 4-11
 # Synthesis runs the project's script
 SYNTH = taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl
 
+# The ECO logic is synthesized alone from the slow corner's LVT cells, under the layout's cell bars
+ECO_LOGIC_LIBS = $(foreach group,SIMPLE AO OA INVBUF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ECO_SYNTH = taskset -c $(SYNTH_CPUS) gatesyn --top attn_eco_slots $(foreach lib,$(ECO_LOGIC_LIBS),--lib $(lib)) --threads 1 \
+  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --same-polarity
+
 # Layout runs one stage script and exits, failing on the first Tcl error
 LAYOUT = taskset -c $(PLACE_CPUS) laypnr -exit
 
@@ -52,3 +58,6 @@ SIM_FOURSTATE = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) --time
 
 # Routing sources laypnr's repair on extracted routes through this hook
 export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
+
+# The ECO stage places and routes its edits through this hook
+export ECO_EDIT_HOOK := tools/eco_edits.tcl
