@@ -4,6 +4,8 @@ DESIGN := melksham_attn
 RTL_DIR ?= rtl
 BUILD_ROOT ?= build
 BUILD := $(BUILD_ROOT)/$(DESIGN)
+ECO_ROOT := $(BUILD_ROOT)/eco
+ECO_BUILD := $(ECO_ROOT)/$(DESIGN)
 LOGS := $(BUILD)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
@@ -23,7 +25,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
+.PHONY: eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
 .PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
@@ -125,18 +127,25 @@ final: $(FINAL)/final.gds
 $(BUILD)/final.sums: $(BUILD)/route.odb flow/final.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
 	$(input_sums)
 
-# The macros ship without layouts, so their cells stay empty in the GDS
-$(FINAL)/final.gds: $(BUILD)/final.sums
-	@mkdir -p $(FINAL)/views
-	$(call layout_stage,final)
-	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$file > $(FINAL)/views/$$(basename $$file); done
+# Write the final database, the hand-off views and the GDS of the routed design in build folder $(1).
+# The macros ship without layouts, so their cells stay empty in the GDS.
+define final_views
+	@mkdir -p $(1)/final/views $(1)/logs
+	@echo "layout: final ($(1))"
+	BUILD_DIR=$(1) $(LAYOUT) flow/final.tcl > $(1)/logs/final.log 2>&1 || (tail -20 $(1)/logs/final.log; exit 1)
+	@grep -h "^final:" $(1)/logs/final.log
+	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$file > $(1)/final/views/$$(basename $$file); done
 	for corner in $(MODEL_CORNERS); do \
-	  MODEL_CORNER=$$corner $(LAYOUT) flow/timing_model.tcl > $(LOGS)/timing_model_$$corner.log 2>&1 || { tail -20 $(LOGS)/timing_model_$$corner.log; exit 1; }; \
+	  MODEL_CORNER=$$corner BUILD_DIR=$(1) $(LAYOUT) flow/timing_model.tcl > $(1)/logs/timing_model_$$corner.log 2>&1 || { tail -20 $(1)/logs/timing_model_$$corner.log; exit 1; }; \
 	done
-	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FINAL)/final.def -rd top=$(DESIGN) \
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(1)/final/final.def -rd top=$(DESIGN) \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" \
-	  -rd allow_empty='fake.*' -rd out=$(FINAL)/final.gds > $(LOGS)/merge_gds.log 2>&1 || (tail -20 $(LOGS)/merge_gds.log; exit 1)
-	@grep "^merge_gds:" $(LOGS)/merge_gds.log
+	  -rd allow_empty='fake.*' -rd out=$(1)/final/final.gds > $(1)/logs/merge_gds.log 2>&1 || (tail -20 $(1)/logs/merge_gds.log; exit 1)
+	@grep "^merge_gds:" $(1)/logs/merge_gds.log
+endef
+
+$(FINAL)/final.gds: $(BUILD)/final.sums
+	$(call final_views,$(BUILD))
 
 # Picture of the routed block for the run records
 picture: $(FINAL)/final.gds
@@ -152,14 +161,28 @@ signoff: $(FINAL)/final.gds
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# Whole sign-off of the ECO revision on its routed database, with the scan shift of its netlist
+eco-signoff: $(ECO_BUILD)/final/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco-synth || status=1; \
+	$(MAKE) --no-print-directory scan-shift-eco || { echo "make eco-signoff: scan-shift-eco failed"; status=1; }; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+scan-shift-eco: $(ECO_BUILD)/final/final.gds
+	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains.txt $(ECO_BUILD)/final/$(DESIGN).v
 
 # IR feed points in the sign-off file against those that the grid's DEF gives now; the bump model must differ
 check-sources: $(BUILD)/power.odb
 	python3 scripts/power_sources.py $(BUILD)/power.def > $(BUILD)/power_sources.txt
-	grep '^sources\.' signoff/$(DESIGN).toml | diff -q - $(BUILD)/power_sources.txt > /dev/null || \
-	  { echo "check-sources: the feed points in signoff/$(DESIGN).toml are not those of the grid"; exit 1; }
-	@echo "check-sources: the sign-off feed points match the grid"
+	for config in signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml; do \
+	  grep '^sources\.' $$config | diff -q - $(BUILD)/power_sources.txt > /dev/null || \
+	    { echo "check-sources: the feed points in $$config are not those of the grid"; exit 1; }; \
+	done
+	@echo "check-sources: the sign-off feed points of both revisions match the grid"
 
 check-sources-fails: $(BUILD)/power.odb
 	python3 scripts/power_sources.py --model bumps $(BUILD)/power.def > $(BUILD)/power_sources_bumps.txt
@@ -234,15 +257,50 @@ fourstate:
 	SIM_FOURSTATE="$(SIM_FOURSTATE)" tests/run_fourstate.sh
 
 # ECO revision's RTL: the frozen RTL with the ECO patch, in a copy
-.PHONY: eco-rtl
-
-ECO_ROOT := $(BUILD_ROOT)/eco
+.PHONY: eco-rtl eco-bench eco-synth eco
 
 eco-rtl:
 	rm -rf $(ECO_ROOT)/rtl
 	mkdir -p $(ECO_ROOT)
 	cp -r rtl $(ECO_ROOT)/rtl
 	cd $(ECO_ROOT) && patch -p1 -F0 --no-backup-if-mismatch < $(abspath eco/rtl.patch)
+
+# Testbench runs of the ECO revision's RTL with its own cases
+eco-bench: eco-rtl
+	tests/run_bench.sh --rtl $(ECO_ROOT)/rtl --cases tests/eco_cases --build $(ECO_ROOT)/bench
+
+# Synthesis of the ECO revision's RTL, the reference for the equivalence of the ECO layout
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_ROOT)/rtl BUILD_ROOT=$(ECO_ROOT)
+
+# ECO stage on the routed base database: the ECO logic is synthesized alone, joined to the base netlist at
+# the points that scripts/eco_points.py finds, placed and routed; only new cells and those in their way move
+eco: $(ECO_BUILD)/final/final.gds
+
+$(ECO_BUILD)/eco_logic.sums: eco/attn_eco_slots.sv tools/tools.mk FORCE
+	$(input_sums)
+
+$(ECO_BUILD)/eco_logic.v: $(ECO_BUILD)/eco_logic.sums
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_SYNTH) -o $@ eco/attn_eco_slots.sv > $(ECO_BUILD)/logs/eco_logic.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_logic.log; exit 1)
+
+$(ECO_BUILD)/eco.sums: $(FINAL)/final.gds $(ECO_BUILD)/eco_logic.v scripts/eco_points.py flow/eco.tcl flow/reports.tcl $(ECO_EDIT_HOOK) $(FLOW_COMMON) FORCE
+	$(input_sums)
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco.sums
+	@mkdir -p $(ECO_BUILD)/logs
+	python3 scripts/eco_points.py --netlist $(FINAL)/$(DESIGN).v --kit $(PLATFORM_DIR)/verilog/stdcell \
+	  --logic $(ECO_BUILD)/eco_logic.v --out $(ECO_BUILD)/points.tcl > $(ECO_BUILD)/logs/eco_points.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_points.log; exit 1)
+	@echo "layout: eco"
+	ECO_BASE_DB=$(FINAL)/final.odb ECO_POINTS=$(ECO_BUILD)/points.tcl BUILD_DIR=$(ECO_BUILD) \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; exit 1)
+	@grep -h "^eco:\|^route:" $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/final.sums: $(ECO_BUILD)/route.odb flow/final.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+	$(input_sums)
+
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final.sums
+	$(call final_views,$(ECO_BUILD))
 
 clean:
 	rm -rf $(BUILD)

@@ -41,6 +41,10 @@ step cases python3 model/gen_cases.py --check
 # Testbench must fail on spoiled input
 step bench-selftest tests/run_bench.sh --selftest
 
+# ECO revision: its cases match the generator and pass on the patched RTL
+step eco-cases python3 model/gen_cases.py --eco --check
+step eco-bench make eco-bench
+
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff-function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 
