@@ -15,3 +15,6 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 010-denser-grid,2026-12-20,trial before 83e9c56 (hold margin 5 ps),route,0.0032,0.0,0.0772,0.0076,9,0,85325,13001.3,"denser grid, repair after hold with a 10% slew margin: 0 pins at limits in the flow; setup fell 41 ps against 008 on the flow's extraction"
 011-clean-checkout,2026-12-20,72c88bc,route,0.0072,0.0,0.0531,0.0114,8,0,89990,13282.1,"make signoff from a clean clone, hold margin 10 ps; own checks all pass (floorplan, feed points, SLVT 8.3%, selector reserve 280.3 ps, scan shift 20/20, four-state, clock figures)"
 012-whole-run,2026-12-20,72c88bc,signoff,0.0125,0.0,,-0.0060,8,0,89990,13282.1,"whole sign-off run from a clean checkout, 182 min: SIGNOFF FAIL, 26 checks passed; hold -6.0 ps at FF (6 V-bank write-data ends, both modes), slew 0.324 ns at 1 pin; IR 1.00% VDD and 2.82% VSS; DRC, LVS, equiv, rtl, gatesim, crossings, clocks, sdc, power, routing pass; see 007-whole-run.rst"
+013-stopped-run,2026-12-20,e690450,signoff (partial),0.0124,0.0,,0.0115,4,0,92008,13482.7,"whole sign-off run from a clean checkout, stopped by a machine restart after 19 checks had passed (slack, electrical, drc, lvs and power among them); exceptions, clocks, sdc, constrained, ir, macros and routing did not report; see 008-signoff-pass.rst"
+014-signoff-pass,2026-12-21,a9d55ee,signoff,0.0125,0.0,,0.0115,4,0,92008,13482.7,"whole sign-off run from a clean checkout: SIGNOFF PASS, 28 checks passed; hold +11.5 ps at FF, worst slew 0.307 ns, IR 1.00% VDD and 2.82% VSS; own checks pass; see 008-signoff-pass.rst"
+015-eco-trial,2026-12-21,6b21483 (base a9d55ee),eco route,0.0102,0.0,0.0159,0.0119,,0,92048,13486.6,"ECO stage on the routed base database: 40 cells added, 2 moved, 0 removed, 126 nets rerouted, 0 router markers; timing from the flow's extraction; sign-off --only equiv, frozen and goals pass; see 009-eco.rst"
