@@ -121,7 +121,7 @@ Minor
        newest block and would be gathered twice.
      - The newest block's slot is used only when it is not block 0, and
        no reserved slot is used at a count of 0.
-     - the ECO revision's bench
+     - ``first_blocks`` of the ECO revision's runs
    * - 15
      - The sizing rule did not say what was counted.
      - Synthesis logic cells, then placed cells without taps and fill,

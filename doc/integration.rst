@@ -137,3 +137,11 @@ scan chains          ``scan_chains.txt``
 
 The Liberty views are written one corner per session, so that the fast view
 carries the fast clock-to-output delays.
+
+``make eco`` builds the same views of the ECO revision into
+``build/eco/melksham_attn/final/``, from the routed base database and the
+ECO stage script ``flow/eco.tcl``. The ECO revision keeps the base
+revision's outline, pins, pin order, scan chains, clock trees and power
+grid, so the chip can take either revision's views in the same place. The
+ECO stage records the cells that it added and moved in
+``build/eco/melksham_attn/eco_cells.txt``.

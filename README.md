@@ -16,83 +16,80 @@ along the south edge in facing pairs, the tensor-core pins and query buffers
 on the west edge, the pooled-key macro on the east edge and the logic in the
 centre band and the bank channels.
 
-**Status: not signed off.** One whole sign-off run has reached its verdict:
-`make signoff` from a clean checkout of 72c88bc ended SIGNOFF FAIL with 26
-checks passed and two failed (runs/007-whole-run.rst). Hold missed by 6.0
-ps at FF on six V-bank write-data pins, and one pin missed the slew limit
-by 4 ps. Everything else passed, IR drop, DRC and LVS included. The flow
-has since been changed to aim hold repair further at the macros' inputs
-and to keep more slew in hand, and a whole run of that flow at e690450 had
-not reached its verdict at this writing. Open items are listed below and in
-`signoff/pending`.
+**Status: base revision signed off; ECO revision in progress.** `make
+signoff` from a clean checkout of a9d55ee ended SIGNOFF PASS with 28 checks
+passed and the project's own checks passing (runs/008-signoff-pass.rst).
+The ECO revision (reserved slots for block 0 and the newest block) has its
+RTL patch, its testbench runs and its layout from the ECO stage on the
+routed base database, with 40 cells added and 2 moved
+(runs/009-eco.rst). Its whole sign-off run had not ended when this was
+written. Open items are listed below.
 
 ## Targets and results
 
-Figures come from the whole sign-off run at 72c88bc (RTL frozen at ae217bb,
+Figures come from the whole sign-off run at a9d55ee (RTL frozen at ae217bb,
 outline fixed at c1b50ab, `runs/signoff.csv`) unless the row names another
 run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | whole run at 72c88bc (bench `+test=workload`) |
-| Bench runs, bit-exact | all, 12 runs at most | 12 of 12 pass | whole run at 72c88bc; 36cacc6 adds two reset scenarios to reset_noc and config_packets (bench at 36cacc6) |
-| Line and branch coverage | 90% each | 99.2% and 99.0% | whole run at 72c88bc |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | whole run at 72c88bc |
-| Cells, synthesis and placed | near 50,000 (estimate) | 59,484 and 66,002 (89,990 with tree and repair) | whole run at 72c88bc; placement log (lane choice: runs/000-lane-count.rst) |
-| Starting utilization | 52% | 52.0% (54.5% placed) | `make signoff` at 72c88bc, floorplan check |
-| Die | about 4:3 | 382.482 x 287.550 um (109,983 um2) | whole run at 72c88bc |
-| SLVT share | at most 25% | 14.7% placed, 8.3% routed | placement log and `make check-slvt` at 72c88bc |
-| Setup, every corner | 0 or more | +12.5 ps worst (func, SS); shift +831 ps | whole run at 72c88bc |
-| Hold, every corner | 0 or more | **-6.0 ps at FF** (6 ends), +12.7 ps SS, +1.5 ps TT | whole run at 72c88bc |
-| Slew, capacitance, fanout | within limits | **1 pin over the slew limit at SS** (0.324 ns against 0.32) | whole run at 72c88bc |
-| Clock skew, latency, slew | sign-off's bars | 39.1 ps skew, 291.9 ps latency (SS), 26.0 ps clock slew, pass | whole run at 72c88bc; `make clock-figures` |
-| Router markers | 0 | 0 | whole run at 72c88bc |
-| Selector compare-and-insert reserve | 10% (117.6 ps) | 280.3 ps | `make check-topk` at 72c88bc |
-| IR drop per rail | at most 3% | VDD 1.00%, VSS 2.82% (19.8 mV) | whole run at 72c88bc (macro power from the limits, so an estimate) |
-| Power | none | 160.4 mW on the workload's activity | whole run at 72c88bc |
-| DRC (kit deck, stock rules aside) | no marker | pass | whole run at 72c88bc |
-| LVS by metal tracing | no open or short | pass | whole run at 72c88bc |
-| Equivalence with synthesis and RTL | proved | pass (RTL check partly by random cycles) | whole run at 72c88bc; `make eqcheck` in CI |
-| Clock-domain crossings | every crossing declared | pass, 18 crossings | whole run at 72c88bc |
-| Scan shift, 20 chains | every chain | 20 of 20 on the routed netlist | `make scan-shift-final` at 72c88bc |
-| No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` at 72c88bc |
-| Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` at 72c88bc, CI |
+| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | whole run at a9d55ee (bench `+test=workload`) |
+| Bench runs, bit-exact | all, 12 runs at most | 12 of 12 pass | whole run at a9d55ee; the scenarios added at 4239e92 pass too (`tests/run_bench.sh`) |
+| Line and branch coverage | 90% each | 99.2% and 99.0% | whole run at a9d55ee; 100% and 99.9% with the scenarios of 4239e92 (`--only coverage`) |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | whole run at a9d55ee; the three survivors are argued equivalent in `tests/README.rst` |
+| Cells, synthesis and placed | near 50,000 (estimate) | 59,484 and 66,002 (92,008 with tree and repair) | whole run at a9d55ee; placement log (lane choice: runs/000-lane-count.rst) |
+| Starting utilization | 52% | 52.0% (54.5% placed) | `make signoff` at a9d55ee, floorplan check |
+| Die | about 4:3 | 382.482 x 287.550 um (109,983 um2) | whole run at a9d55ee |
+| SLVT share | at most 25% | 14.7% placed, 7.9% routed | placement log and `make check-slvt` at a9d55ee |
+| Setup, every corner | 0 or more | +12.5 ps worst (func, SS); shift +849.6 ps | whole run at a9d55ee |
+| Hold, every corner | 0 or more | +29.6 ps SS, +16.7 ps TT, +11.5 ps FF | whole run at a9d55ee |
+| Slew, capacitance, fanout | within limits | 0 pins over; worst slew 0.307 ns against 0.32 | whole run at a9d55ee |
+| Clock skew, latency, slew | sign-off's bars | 40.5 ps skew, 291.2 ps latency (SS), 26.0 ps clock slew, pass | whole run at a9d55ee; `make clock-figures` |
+| Router markers | 0 | 0 | whole run at a9d55ee |
+| Selector compare-and-insert reserve | 10% (117.6 ps) | 261.1 ps | `make check-topk` at a9d55ee |
+| IR drop per rail | at most 3% | VDD 1.00%, VSS 2.82% (19.8 mV) | whole run at a9d55ee (macro power from the limits, so an estimate) |
+| Power | none | 160.4 mW on the workload's activity | whole run at a9d55ee |
+| DRC (kit deck, stock rules aside) | no marker | pass | whole run at a9d55ee |
+| LVS by metal tracing | no open or short | pass | whole run at a9d55ee |
+| Equivalence with synthesis and RTL | proved | pass (RTL check: 512 of 53,394 points by random cycles) | whole run at a9d55ee; `make eqcheck` in CI |
+| Clock-domain crossings | every crossing declared | pass | whole run at a9d55ee |
+| Scan shift, 20 chains | every chain | 20 of 20 on the routed netlist | `make scan-shift-final` at a9d55ee |
+| Macro enables low during shift | every macro | 20 of 20 on the stitched and on the ECO netlist | `make scan-shift` (CI) and `make scan-shift-eco` at 6b21483 |
+| No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` at a9d55ee |
+| Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` at a9d55ee, CI |
+| ECO cells added and moved | at most 150 and 400 | 40 and 2 | `make eco` at 6b21483, `--only frozen,goals` |
+| ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL, 12 of 12 fail on the base RTL | `make eco-bench` (CI) |
+| ECO revision, equivalence with its synthesis | proved | pass | `--only equiv` on the layout of `make eco` at 6b21483 |
 
 ## Open items
 
-Each is listed with its figure in `signoff/pending` where sign-off judges it.
-
-- Hold at FF misses by 6.0 ps on six V-bank write-data pins in both modes,
-  where sign-off reads the macro clock 17 ps later than the flow. From
-  c0c2d66 on, hold repair aims 25 ps further at the macros' inputs.
-- One pin misses the slew limit at SS by 4 ps, a hold buffer on a
-  write-data net of about 260 um. From c0c2d66 on, the repair on extracted
-  routes keeps 20% of the slew limit in hand.
-- Both fixes are judged by the whole run at e690450, which had not ended
-  when this was written.
-- Setup slack at SS fell from +83.5 ps on the frozen layout to +12.5 ps,
-  because the denser M6 and M7 straps take routing tracks and the extra
-  hold buffers add load (runs/006-power-grid.rst).
+- The ECO revision's whole sign-off run (`make eco-signoff`) had not
+  ended when this was written, so the ECO revision is not signed off.
+- Setup slack at SS is only +12.5 ps, on the path from `scan_en` to the
+  NoC FIFO's write enable, and the ECO stage leaves +10.2 ps on the flow's
+  extraction. The denser M6 and M7 straps that IR drop needed took routing
+  tracks (runs/006-power-grid.rst).
 - The IR analysis is fed by the chip's M8 straps at a 50 um pitch for each
   rail, which the chip must provide (doc/integration.rst, Power). Fed only
   under 16 um bump pads, the block's grid would drop 3.22% on VDD and 5.16%
   on VSS (estimate in runs/006-power-grid.rst).
-- The macro clocks arrive up to 91 ps after their registers' mean at SS
+- The macro clocks arrive up to 96.0 ps after their registers' mean at SS
   (`make clock-figures`), which hold buffers pay for at the macro inputs.
-- Global routing leaves 8 gcell edges over the adjusted capacity, each
+- Global routing leaves 4 gcell edges over the adjusted capacity, each
   with real tracks free. Detailed routing ends with no marker.
 - The design is larger than the planned 50,000 cells at every lane count
   (runs/000-lane-count.rst), so 4 lanes was chosen as the nearest.
-- Testbench weaknesses: no check of scan capture or of the macro enables
-  during shift. In the cut-packet scenario of config_packets a beat dropped
-  at the reset would look like one fewer taken before it. Three control
-  mutants survive that no input is believed to reach (a bank-7 write
-  enable below 896 tokens, a query reload after head 7, a leading-zero
-  constant of the FP32 adder), and seven reachable branches are not
-  covered (FIFO flush handshake branches, FP overflow in two units, a
-  rounding carry, a selector wait state, a result-register wait).
-- The ECO revision (reserved slots for block 0 and the newest block) has
-  not been started.
+- Testbench weaknesses: scan capture is not simulated. Three control
+  mutants survive, argued equivalent in `tests/README.rst` (a bank-7
+  write enable below 896 tokens, a query reload after head 7, a
+  leading-zero constant of the FP32 adder), and one branch of the FIFO
+  flush handshake is unreachable with legal stimulus.
+- The equivalence checker run by the project gives no answer on the ECO
+  netlist against the ECO RTL (runs/009-eco.rst). Sign-off's checks judge
+  that equivalence.
+- The ECO revision's runs leave out `reset_noc` and `config_packets`,
+  which drive the NoC side and the packet decoder that the ECO does not
+  change, to stay within twelve runs.
 
 ## Documents
 
@@ -117,12 +114,15 @@ The test command, which CI runs, is:
     scripts/ci.sh
 
 It runs the reference model's self-tests, checks that the committed cases
-match the generator, runs the testbench's self-test, runs sign-off's lock,
-design, bench, coverage and mutant checks, takes the design through
-synthesis, floorplan, power grid, scan insertion and global placement with
-the floorplan and scan checks (and their failure on a turned bank), proves
-the stitched netlist equal to the RTL, and runs sign-off's early checks on
-the placed design. It took 14 minutes at 502b7d0.
+of both revisions match the generator, runs the testbench's self-test and
+the ECO revision's runs on its patched RTL, runs sign-off's lock, design,
+bench, coverage and mutant checks, takes the design through synthesis,
+floorplan, power grid, scan insertion and global placement with the
+floorplan and scan checks (and their failure on a turned bank), runs the
+scan shift test on the stitched netlist (and its failure on a broken
+chain and macro enable), proves the stitched netlist equal to the RTL, and
+runs sign-off's early checks on the placed design. It took about 13
+minutes at 403d000.
 
 Other targets:
 
@@ -130,5 +130,8 @@ Other targets:
     make place                    # synthesis to detailed placement
     make final                    # routed layout, GDS and hand-off views, about 15 minutes
     make scan-shift fourstate     # scan shift of the stitched netlist, four-state runs
-    make signoff                  # everything to GDS, the project's own checks, the whole sign-off run (about 3 hours)
+    make signoff                  # both revisions to GDS, the project's own checks, both whole sign-off runs
     make clock-figures            # clock insertion delay and skew per clock and corner
+    make eco-rtl eco-bench        # ECO revision's RTL (patched copy) and its testbench runs
+    make eco                      # ECO stage on the routed base database, ECO views and GDS
+    make eco-signoff              # ECO revision's whole sign-off run
