@@ -8,8 +8,7 @@ module attn_eco_slots (
   output logic        rank_n,
   output logic [5:0]  newest_block,
   output logic        block0_used,
-  output logic        newest_used,
-  output logic        zero
+  output logic        newest_used
 );
 
   // Keep block 0 and the group's last score out of the ranking
@@ -19,6 +18,5 @@ module attn_eco_slots (
   assign block0_used = count != 11'd0;
   assign newest_used = count > 11'd16;
   assign newest_block = newest_used ? count[9:4] - {5'd0, count[3:0] == 4'd0} : 6'd0;
-  assign zero = 1'b0;
 
 endmodule

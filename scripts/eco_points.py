@@ -151,9 +151,10 @@ def main():
 
     # Feed slots 6 and 7 of the group context from the ECO logic through copies of their capture muxes.
     # The muxes' outputs also select the block in the cycle that takes the selection, and the ECO logic
-    # waits on the snapshot count, so only the registers move to the copies.
+    # waits on the snapshot count, so only the registers move to the copies. Slot 6 always captures
+    # block 0, so its block bits keep only the mux's hold term, an AND of its inputs without a tie cell.
     clones = []
-    captures = [(GATHER_BLOCK % (36 + bit), "zero") for bit in range(6)]
+    captures = [(GATHER_BLOCK % (36 + bit), None) for bit in range(6)]
     captures += [(GATHER_BLOCK % (42 + bit), "newest_block[%d]" % bit) for bit in range(6)]
     captures += [(GATHER_SLOT_VALID % 6, "block0_used"), (GATHER_SLOT_VALID % 7, "newest_used")]
     for register, port in captures:
@@ -168,8 +169,18 @@ def main():
                    if pin != "Y" and register in netlist.back_registers(net)]
         if not selection or not holding or set(selection) & set(holding):
             sys.exit("eco: cannot tell the selection from the hold input of %s" % gate.name)
-        clones.append((register, gate, selection, port))
-        print("eco: %s takes %s on %s of a copy of %s" % (register, port, "/".join(selection), gate.name))
+        if port is None:
+            term = "A" if holding[0].startswith("A") else "B"
+            hold_nets = sorted({net for pin, net in gate.pins.items() if pin.startswith(term)})
+            if len(hold_nets) not in (2, 3):
+                sys.exit("eco: the hold term of %s has %d inputs" % (gate.name, len(hold_nets)))
+            master = "AND%dx%d_ASAP7_75t_L" % (len(hold_nets), 2 if len(hold_nets) == 2 else 1)
+            clones.append((register, master, dict(zip("ABC", hold_nets))))
+            print("eco: %s takes 0 from %s, the hold term of %s" % (register, master, gate.name))
+        else:
+            clones.append((register, gate.cell, {pin: (("port", port) if pin in selection else net)
+                                                 for pin, net in gate.pins.items() if pin != "Y"}))
+            print("eco: %s takes %s on %s of a copy of %s" % (register, port, "/".join(selection), gate.name))
 
     # Name the ECO logic's cells and nets for the base design
     with open(arguments.logic) as handle:
@@ -195,7 +206,9 @@ def main():
         pins = {pin: base_net(net) for pin, net in cell.pins.items()}
         cells.append(("eco_slots" + re.sub(r"\W", "", cell.name), cell.cell, pins))
     outputs = sorted({net for _, _, pins in cells for net in pins.values() if net.startswith("eco_")})
-    for port in [move[2] for move in moves] + [clone[3] for clone in clones]:
+    ports = [move[2] for move in moves]
+    ports += [net[1] for _, _, pins in clones for net in pins.values() if isinstance(net, tuple)]
+    for port in ports:
         if base_net(port) not in outputs:
             sys.exit("eco: no ECO logic drives %s" % port)
     print("eco: %d cells of ECO logic" % len(cells))
@@ -216,10 +229,10 @@ def main():
         for instance, pin, port in moves:
             out.write("  {{%s} %s %s}\n" % (instance, pin, base_net(port)))
         out.write("}\nset eco_copies {\n")
-        for index, (register, gate, selection, port) in enumerate(clones):
-            pins = {pin: (base_net(port) if pin in selection else net) for pin, net in gate.pins.items() if pin != "Y"}
+        for index, (register, master, pins) in enumerate(clones):
+            pins = {pin: (base_net(net[1]) if isinstance(net, tuple) else net) for pin, net in pins.items()}
             out.write("  {{%s} eco_capture_%d %s {%s} eco_capture_net_%d}\n" % (
-                register, index, gate.cell, " ".join("%s {%s}" % item for item in sorted(pins.items())), index))
+                register, index, master, " ".join("%s {%s}" % item for item in sorted(pins.items())), index))
         out.write("}\n")
     print("eco: %d inputs, %d moved pins and %d mux copies written to %s" % (
         len(inputs), len(moves), len(clones), arguments.out))
