@@ -18,3 +18,5 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 013-stopped-run,2026-12-20,e690450,signoff (partial),0.0124,0.0,,0.0115,4,0,92008,13482.7,"whole sign-off run from a clean checkout, stopped by a machine restart after 19 checks had passed (slack, electrical, drc, lvs and power among them); exceptions, clocks, sdc, constrained, ir, macros and routing did not report; see 008-signoff-pass.rst"
 014-signoff-pass,2026-12-21,a9d55ee,signoff,0.0125,0.0,,0.0115,4,0,92008,13482.7,"whole sign-off run from a clean checkout: SIGNOFF PASS, 28 checks passed; hold +11.5 ps at FF, worst slew 0.307 ns, IR 1.00% VDD and 2.82% VSS; own checks pass; see 008-signoff-pass.rst"
 015-eco-trial,2026-12-21,6b21483 (base a9d55ee),eco route,0.0102,0.0,0.0159,0.0119,,0,92048,13486.6,"ECO stage on the routed base database: 40 cells added, 2 moved, 0 removed, 126 nets rerouted, 0 router markers; timing from the flow's extraction; sign-off --only equiv, frozen and goals pass; see 009-eco.rst"
+016-eco-whole-run,2026-12-21,ab18e69,eco signoff,0.0122,0.0,,0.0115,,0,92048,13486.6,"ECO revision's whole sign-off run from a clean checkout: SIGNOFF FAIL, 28 checks passed; 12 pins of slot 6's mux copies over the slew limit (0.345 ns, one tie-cell net); 40 cells added, 2 moved; see 009-eco.rst"
+017-eco-signoff-pass,2026-12-21,80c9a50,eco signoff,0.0119,0.0,,0.0115,,0,92046,13486,"ECO revision's whole sign-off run from a clean checkout: SIGNOFF PASS, 29 checks passed; 38 cells added, 1 moved, 122 nets rerouted; frozen ports, pins, pin order, outline and clock trees; see 009-eco.rst"
