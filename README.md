@@ -16,14 +16,13 @@ along the south edge in facing pairs, the tensor-core pins and query buffers
 on the west edge, the pooled-key macro on the east edge and the logic in the
 centre band and the bank channels.
 
-**Status: base revision signed off; ECO revision in progress.** `make
-signoff` from a clean checkout of a9d55ee ended SIGNOFF PASS with 28 checks
+**Status: both revisions signed off.** `make signoff` from a clean
+checkout of a9d55ee ended SIGNOFF PASS for the base revision with 28 checks
 passed and the project's own checks passing (runs/008-signoff-pass.rst).
-The ECO revision (reserved slots for block 0 and the newest block) has its
-RTL patch, its testbench runs and its layout from the ECO stage on the
-routed base database, with 40 cells added and 2 moved
-(runs/009-eco.rst). Its whole sign-off run had not ended when this was
-written. Open items are listed below.
+The ECO revision (reserved slots for block 0 and the newest block) is made
+by the ECO stage on that routed base database, and `make eco-signoff` from
+a clean checkout of 80c9a50 ended SIGNOFF PASS with 29 checks passed, 38
+cells added and 1 moved (runs/009-eco.rst). Open items are listed below.
 
 ## Targets and results
 
@@ -54,21 +53,24 @@ run.
 | Equivalence with synthesis and RTL | proved | pass (RTL check: 512 of 53,394 points by random cycles) | whole run at a9d55ee; `make eqcheck` in CI |
 | Clock-domain crossings | every crossing declared | pass | whole run at a9d55ee |
 | Scan shift, 20 chains | every chain | 20 of 20 on the routed netlist | `make scan-shift-final` at a9d55ee |
-| Macro enables low during shift | every macro | 20 of 20 on the stitched and on the ECO netlist | `make scan-shift` (CI) and `make scan-shift-eco` at 6b21483 |
+| Macro enables low during shift | every macro | 20 of 20 on the stitched and on the ECO netlist | `make scan-shift` (CI) and `make scan-shift-eco` at 80c9a50 |
 | No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` at a9d55ee |
 | Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` at a9d55ee, CI |
-| ECO cells added and moved | at most 150 and 400 | 40 and 2 | `make eco` at 6b21483, `--only frozen,goals` |
-| ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL, 12 of 12 fail on the base RTL | `make eco-bench` (CI) |
-| ECO revision, equivalence with its synthesis | proved | pass | `--only equiv` on the layout of `make eco` at 6b21483 |
+| ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 29 checks; setup +11.9 ps (SS), hold +11.5 ps (FF), IR 1.00% and 2.82% | ECO whole run at 80c9a50 (`runs/signoff.csv`, rows `melksham_attn_eco`) |
+| ECO cells added and moved | at most 150 and 400 | 38 and 1 (122 nets rerouted) | ECO whole run at 80c9a50 |
+| ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | no change | ECO whole run at 80c9a50 |
+| ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL; all 12 fail on the base RTL, as they must (tests/README.rst) | ECO whole run at 80c9a50; `make eco-bench` in CI |
 
 ## Open items
 
-- The ECO revision's whole sign-off run (`make eco-signoff`) had not
-  ended when this was written, so the ECO revision is not signed off.
-- Setup slack at SS is only +12.5 ps, on the path from `scan_en` to the
-  NoC FIFO's write enable, and the ECO stage leaves +10.2 ps on the flow's
-  extraction. The denser M6 and M7 straps that IR drop needed took routing
+- Setup slack at SS is only +12.5 ps in the base revision and +11.9 ps in
+  the ECO revision, on the path from `scan_en` to the NoC FIFO's write
+  enable. The denser M6 and M7 straps that IR drop needed took routing
   tracks (runs/006-power-grid.rst).
+- `make signoff` runs both revisions one after the other, which takes
+  about three hours here. Each revision's whole run was made from its own
+  clean checkout (a9d55ee and 80c9a50); the two have not yet run in one
+  `make signoff` call.
 - The IR analysis is fed by the chip's M8 straps at a 50 um pitch for each
   rail, which the chip must provide (doc/integration.rst, Power). Fed only
   under 16 um bump pads, the block's grid would drop 3.22% on VDD and 5.16%
@@ -121,8 +123,8 @@ floorplan, power grid, scan insertion and global placement with the
 floorplan and scan checks (and their failure on a turned bank), runs the
 scan shift test on the stitched netlist (and its failure on a broken
 chain and macro enable), proves the stitched netlist equal to the RTL, and
-runs sign-off's early checks on the placed design. It took about 13
-minutes at 403d000.
+runs sign-off's early checks on the placed design. It took about 9
+minutes at 4bfd460.
 
 Other targets:
 
