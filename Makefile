@@ -25,7 +25,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
+.PHONY: cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
 .PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
 
 all: place
@@ -147,9 +147,12 @@ endef
 $(FINAL)/final.gds: $(BUILD)/final.sums
 	$(call final_views,$(BUILD))
 
-# Picture of the routed block for the run records
+# Pictures of the routed block: the floorplan view for the README and the routed view for the run records.
+# The viewer's display controls need its GUI, which draws offscreen here.
 picture: $(FINAL)/final.gds
-	PICTURE=runs/$(DESIGN).png QT_QPA_PLATFORM=offscreen taskset -c $(PLACE_CPUS) openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	PICTURE=runs/$(DESIGN).png ROUTED_PICTURE=runs/$(DESIGN)_routed.png QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(PLACE_CPUS) openroad -gui -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	@grep "^picture:" $(LOGS)/picture.log
 
 # Whole sign-off from the checkout: GDS, the project's own checks and the sign-off command. Each check runs
 # even when one before it fails, and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -208,6 +211,18 @@ check-topk-fails: $(BUILD)/route.odb
 # Scan shift through every chain of the routed netlist
 scan-shift-final: $(FINAL)/final.gds
 	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains.txt $(FINAL)/$(DESIGN).v
+
+# Cells of each stage by class, read from the DEFs of a finished run, which this target never rebuilds
+CELL_CLASS_STAGES := place cts global_route route
+CELL_CLASS_DEFS := $(foreach stage,$(CELL_CLASS_STAGES),$(BUILD)/$(stage).def) $(FINAL)/final.def
+
+cell-classes: $(CELL_CLASS_DEFS)
+	python3 scripts/cell_classes.py --design $(DESIGN) --lef $(CELL_LEFS) --out $(BUILD)/cell_classes.txt \
+	  $(foreach stage,$(CELL_CLASS_STAGES),--stage $(stage)=$(BUILD)/$(stage).def) --stage final=$(FINAL)/final.def
+
+# The same count must fail on copies of the placed DEF with an unknown master, an unknown name or a wrong header
+cell-classes-fails: $(BUILD)/place.def
+	python3 scripts/cell_classes.py --design $(DESIGN) --lef $(CELL_LEFS) --selftest --stage place=$(BUILD)/place.def
 
 # SLVT share of the routed netlist
 check-slvt: $(FINAL)/final.gds
