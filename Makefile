@@ -25,8 +25,8 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
-.PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early eqcheck check-floorplan check-floorplan-fails clean FORCE
+.PHONY: ir-offsets cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
+.PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early equivalence check-floorplan check-floorplan-fails clean FORCE
 
 all: place
 
@@ -167,11 +167,14 @@ signoff: $(FINAL)/final.gds
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-# Whole sign-off of the ECO revision on its routed database, with the scan shift of its netlist
+# Whole sign-off of the ECO revision on its routed database, with the scan shift of its netlist, the frozen
+# macros and supply grid, and its equivalence with the ECO RTL
 eco-signoff: $(ECO_BUILD)/final/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco-synth || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || { echo "make eco-signoff: scan-shift-eco failed"; status=1; }; \
+	$(MAKE) --no-print-directory check-frozen || { echo "make eco-signoff: check-frozen failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-equivalence || { echo "make eco-signoff: eco-equivalence failed"; status=1; }; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -192,6 +195,14 @@ check-sources-fails: $(BUILD)/power.odb
 	if grep '^sources\.' signoff/$(DESIGN).toml | diff -q - $(BUILD)/power_sources_bumps.txt > /dev/null; then \
 	  echo "check-sources-fails: other feed points passed"; exit 1; fi
 	@echo "check-sources-fails: other feed points are refused"
+
+# Sign-off's IR check with the chip's M8 straps moved: half a pitch (rails exchanged), and each rail's outer
+# row 50 um from the die's north and south edges
+IR_SHIFTS := 25 -13.52 11.48 -1.07 23.93
+
+ir-offsets: $(FINAL)/final.gds
+	python3 scripts/ir_offsets.py --config signoff/$(DESIGN).toml --def $(BUILD)/power.def --out $(BUILD)/ir_offsets \
+	  $(foreach shift,$(IR_SHIFTS),--shift=$(shift))
 
 # Clock insertion delay and skew of registers and macros, per clock and corner
 clock-figures: $(BUILD)/route.odb
@@ -255,8 +266,8 @@ early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
 
 # Equivalence of the last netlist of the continuous-integration flow with the RTL
-eqcheck: $(BUILD)/stitch.odb
-	$(call run_eqcheck,$(abspath $(realpath $(BUILD_ROOT))/$(DESIGN)/eqcheck),$(BUILD)/stitch.v)
+equivalence: $(BUILD)/stitch.odb
+	$(call run_equivalence,$(abspath $(realpath $(BUILD_ROOT))/$(DESIGN)/equivalence),$(BUILD)/stitch.v)
 
 # Scan shift of the stitched netlist and four-state runs of the RTL
 .PHONY: scan-shift scan-shift-fails fourstate
@@ -319,3 +330,57 @@ $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final.sums
 
 clean:
 	rm -rf $(BUILD)
+
+# Macros, supply grid and registers of the ECO layout against the signed-off base layout
+.PHONY: check-frozen check-frozen-fails
+FROZEN_FAILS := $(ECO_BUILD)/frozen_fails
+
+check-frozen: $(ECO_BUILD)/final/final.gds
+	python3 scripts/check_frozen.py --macros "$(MACROS)" $(FINAL)/final.def $(ECO_BUILD)/final/final.def
+
+# The same check must refuse a copy with the pooled-key macro moved by 1.08 um and a copy with one M7 strap widened
+check-frozen-fails: $(ECO_BUILD)/final/final.gds
+	@mkdir -p $(FROZEN_FAILS)
+	awk '$$2 == "u_pooled.u_macro" && $$6 == "(" { $$7 += 1080 } { print }' $(ECO_BUILD)/final/final.def > $(FROZEN_FAILS)/moved_macro.def
+	@grep -F -e "- u_pooled.u_macro " $(FROZEN_FAILS)/moved_macro.def
+	sed -e '0,/ NEW M7 544 /s// NEW M7 576 /' $(ECO_BUILD)/final/final.def > $(FROZEN_FAILS)/wide_strap.def
+	@grep -m1 -F " NEW M7 576 " $(FROZEN_FAILS)/wide_strap.def
+	@for copy in moved_macro wide_strap; do \
+	  if python3 scripts/check_frozen.py --macros "$(MACROS)" $(FINAL)/final.def $(FROZEN_FAILS)/$$copy.def > $(FROZEN_FAILS)/$$copy.log 2>&1; then \
+	    echo "check-frozen-fails: the check passed $$copy.def"; exit 1; fi; \
+	  cat $(FROZEN_FAILS)/$$copy.log; \
+	  echo "check-frozen-fails: $$copy.def is refused"; \
+	done
+	rm -f $(FROZEN_FAILS)/*.def
+
+# Equivalence of the ECO revision in two steps: its layout netlist against the ECO synthesis, which keeps the
+# register names, and that synthesis against the ECO RTL with the synthesis stages as hints. Both must be proved.
+include tools/equivalence.mk
+.PHONY: eco-equivalence eco-layout-equivalence eco-synthesis-equivalence eco-equivalence-fails
+ECO_EQUIVALENCE = $(abspath $(realpath $(BUILD_ROOT))/eco/$(DESIGN)/equivalence)
+ECO_NETLIST ?= $(ECO_BUILD)/final/$(DESIGN).v
+ECO_LAYOUT_JOB ?= layout
+ECO_RTL_FILES = $(ECO_ROOT)/rtl/attn_pkg.sv $(filter-out $(ECO_ROOT)/rtl/attn_pkg.sv,$(sort $(wildcard $(ECO_ROOT)/rtl/*.sv)))
+
+eco-equivalence: eco-synth
+	@status=0; \
+	for step in eco-layout-equivalence eco-synthesis-equivalence; do \
+	  $(MAKE) --no-print-directory $$step || { echo "make eco-equivalence: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-layout-equivalence: $(ECO_BUILD)/final/final.gds $(ECO_BUILD)/synth/synth.v
+	$(call run_layout_equivalence,$(ECO_EQUIVALENCE)/$(ECO_LAYOUT_JOB),$(ECO_BUILD)/synth/synth.v,$(ECO_NETLIST),ECO layout against ECO synthesis)
+
+eco-synthesis-equivalence: $(ECO_BUILD)/synth/synth.v
+	$(call run_synthesis_equivalence,$(ECO_EQUIVALENCE)/synthesis,$(ECO_BUILD)/synth,$(ECO_RTL_FILES),ECO synthesis against ECO RTL)
+
+# The layout step must not prove a copy of the ECO netlist whose first slot 6 capture gate is an OR. The proof
+# of that copy ends undecided rather than with a trace, so this shows only that the copy is not proved.
+eco-equivalence-fails: $(ECO_BUILD)/final/final.gds
+	@mkdir -p $(ECO_EQUIVALENCE)
+	sed -e 's/^ AND2x2_ASAP7_75t_L eco_capture_0 / OR2x2_ASAP7_75t_L eco_capture_0 /' $(ECO_BUILD)/final/$(DESIGN).v > $(ECO_EQUIVALENCE)/or_capture.v
+	@grep -F " OR2x2_ASAP7_75t_L eco_capture_0 " $(ECO_EQUIVALENCE)/or_capture.v
+	@if $(MAKE) --no-print-directory eco-layout-equivalence ECO_NETLIST=$(ECO_EQUIVALENCE)/or_capture.v ECO_LAYOUT_JOB=or_capture; then \
+	  echo "eco-equivalence-fails: the layout step proved an OR in place of an AND"; exit 1; fi
+	@echo "eco-equivalence-fails: the changed netlist is not proved"

@@ -57,7 +57,7 @@ step scan-shift make scan-shift
 step scan-shift-fails make scan-shift-fails
 
 # Equivalence of the stitched netlist with the RTL
-step eqcheck make eqcheck
+step equivalence make equivalence
 
 # Constraints and taps of the placed design
 step signoff-early signoff_step build/ci/early --early build/melksham_attn/stitch.def

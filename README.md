@@ -50,7 +50,7 @@ run.
 | Power | none | 160.4 mW on the workload's activity | whole run at a9d55ee |
 | DRC (kit deck, stock rules aside) | no marker | pass | whole run at a9d55ee |
 | LVS by metal tracing | no open or short | pass | whole run at a9d55ee |
-| Equivalence with synthesis and RTL | proved | pass (RTL check: 512 of 53,394 points by random cycles) | whole run at a9d55ee; `make eqcheck` in CI |
+| Equivalence with synthesis and RTL | proved | pass (RTL check: 512 of 53,394 points by random cycles) | whole run at a9d55ee; `make equivalence` in CI |
 | Clock-domain crossings | every crossing declared | pass | whole run at a9d55ee |
 | Scan shift, 20 chains | every chain | 20 of 20 on the routed netlist | `make scan-shift-final` at a9d55ee |
 | Macro enables low during shift | every macro | 20 of 20 on the stitched and on the ECO netlist | `make scan-shift` (CI) and `make scan-shift-eco` at 80c9a50 |
@@ -59,6 +59,8 @@ run.
 | ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 29 checks; setup +11.9 ps (SS), hold +11.5 ps (FF), IR 1.00% and 2.82% | ECO whole run at 80c9a50 (`runs/signoff.csv`, rows `melksham_attn_eco`) |
 | ECO cells added and moved | at most 150 and 400 | 38 and 1 (122 nets rerouted) | ECO whole run at 80c9a50 |
 | ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | no change | ECO whole run at 80c9a50 |
+| ECO revision, frozen macros and supply grid | no change, no register added | 20 macros, VDD and VSS wiring with its vias, 16,096 registers and 2,124 clock gates as in the base | `make check-frozen` on the layouts of 13a141a |
+| ECO revision, equivalence with its RTL | proved | layout against ECO synthesis in 33 s, ECO synthesis against ECO RTL in 28 s | `make eco-equivalence` on the layouts of 13a141a |
 | ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL; all 12 fail on the base RTL, as they must (tests/README.rst) | ECO whole run at 80c9a50; `make eco-bench` in CI |
 
 ## Open items
@@ -86,9 +88,11 @@ run.
   write enable below 896 tokens, a query reload after head 7, a
   leading-zero constant of the FP32 adder), and one branch of the FIFO
   flush handshake is unreachable with legal stimulus.
-- The equivalence checker run by the project gives no answer on the ECO
-  netlist against the ECO RTL (runs/009-eco.rst). Sign-off's checks judge
-  that equivalence.
+- The equivalence checker proves the ECO layout only through the ECO
+  synthesis (`make eco-equivalence`). Run directly against the ECO RTL, it
+  gives no answer (runs/009-eco.rst). On a copy of the ECO netlist with one
+  capture gate changed it gives no answer either, rather than a trace, so
+  `make eco-equivalence-fails` shows only that such a copy is not proved.
 - The ECO revision's runs leave out `reset_noc` and `config_packets`,
   which drive the NoC side and the packet decoder that the ECO does not
   change, to stay within twelve runs.
@@ -137,3 +141,5 @@ Other targets:
     make eco-rtl eco-bench        # ECO revision's RTL (patched copy) and its testbench runs
     make eco                      # ECO stage on the routed base database, ECO views and GDS
     make eco-signoff              # ECO revision's whole sign-off run
+    make check-frozen             # ECO layout's macros, supply grid and registers against the base
+    make eco-equivalence          # ECO layout against the ECO synthesis, and that against the ECO RTL
