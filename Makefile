@@ -384,3 +384,55 @@ eco-equivalence-fails: $(ECO_BUILD)/final/final.gds
 	@if $(MAKE) --no-print-directory eco-layout-equivalence ECO_NETLIST=$(ECO_EQUIVALENCE)/or_capture.v ECO_LAYOUT_JOB=or_capture; then \
 	  echo "eco-equivalence-fails: the layout step proved an OR in place of an AND"; exit 1; fi
 	@echo "eco-equivalence-fails: the changed netlist is not proved"
+
+# Hand-off views of both revisions for the chip, each in its own folder under build/handoff with a manifest
+.PHONY: handoff handoff-fails
+
+HANDOFF_ROOT := $(BUILD_ROOT)/handoff
+HANDOFF_MODES := func shift
+SIGNOFF_REPORTS := build/signoff
+
+# Views of the revision built in $(1), written into $(2) under its sign-off name $(3), with the ECO lists if $(4)
+# is --eco. Each mode's standalone SDC must time the netlist exactly as the project constraints do.
+define handoff_views
+	@echo "handoff: $(3)"
+	rm -rf $(2) $(1)/handoff
+	mkdir -p $(2) $(1)/handoff $(1)/logs
+	HANDOFF_DIR=$(2) HANDOFF_WORK=$(1)/handoff BUILD_DIR=$(1) \
+	  $(LAYOUT) flow/handoff.tcl > $(1)/logs/handoff.log 2>&1 || (tail -20 $(1)/logs/handoff.log; exit 1)
+	@grep "^handoff:" $(1)/logs/handoff.log | tail -2
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(2) HANDOFF_WORK=$(1)/handoff BUILD_DIR=$(1) \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(1)/logs/handoff_$$mode.log 2>&1 || { tail -20 $(1)/logs/handoff_$$mode.log; exit 1; }; \
+	  BUILD_DIR=$(1) taskset -c $(PLACE_CPUS) python3 scripts/check_sdc.py $(2)/$(DESIGN).$$mode.sdc --mode $$mode \
+	    --netlist $(1)/final/$(DESIGN).v --spef $(2)/$(DESIGN).spef --layout "$(LAYOUT)" --logs $(1)/logs \
+	    --result $(1)/handoff/check_sdc_$$mode.json || exit 1; \
+	done
+	taskset -c $(PLACE_CPUS) python3 scripts/handoff.py --name $(3) --build $(1) --base-build $(BUILD) --out $(2) \
+	  --work $(1)/handoff --platform $(PLATFORM_DIR) --config signoff/$(3).toml \
+	  --report $(SIGNOFF_REPORTS)/$(3)/report.json --modes $(HANDOFF_MODES) $(4)
+endef
+
+handoff: $(FINAL)/final.gds $(ECO_BUILD)/final/final.gds
+	$(call handoff_views,$(BUILD),$(HANDOFF_ROOT)/$(DESIGN),$(DESIGN),)
+	$(call handoff_views,$(ECO_BUILD),$(HANDOFF_ROOT)/$(DESIGN)_eco,$(DESIGN)_eco,--eco)
+	@echo "handoff: both revisions written to $(HANDOFF_ROOT)"
+
+# The SDC check must refuse the final views' copy, which sources the project's files and the sign-off
+# helper, and a standalone copy without its setup uncertainty
+HANDOFF_FAILS := $(BUILD)/handoff_fails
+
+handoff-fails: $(FINAL)/final.gds
+	@test -f $(HANDOFF_ROOT)/$(DESIGN)/$(DESIGN).spef || { echo "handoff-fails: no hand-off of $(DESIGN), run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_FAILS) && mkdir -p $(HANDOFF_FAILS)
+	grep -v "^set_clock_uncertainty -setup" $(HANDOFF_ROOT)/$(DESIGN)/$(DESIGN).func.sdc > $(HANDOFF_FAILS)/no_setup_uncertainty.sdc || true
+	@test $$(grep -c "^set_clock_uncertainty -setup" $(HANDOFF_ROOT)/$(DESIGN)/$(DESIGN).func.sdc) -gt 0 || \
+	  { echo "handoff-fails: the standalone SDC has no setup uncertainty to take out"; exit 1; }
+	for sdc in $(FINAL)/views/$(DESIGN).func.sdc $(HANDOFF_FAILS)/no_setup_uncertainty.sdc; do \
+	  if BUILD_DIR=$(BUILD) taskset -c $(PLACE_CPUS) python3 scripts/check_sdc.py $$sdc --mode func \
+	    --netlist $(FINAL)/$(DESIGN).v --spef $(HANDOFF_ROOT)/$(DESIGN)/$(DESIGN).spef --layout "$(LAYOUT)" \
+	    --logs $(HANDOFF_FAILS)/$$(basename $$sdc .sdc); then \
+	    echo "handoff-fails: the check passed $$sdc"; exit 1; \
+	  fi; \
+	done
+	@echo "handoff-fails: the check refuses the sourcing SDC and the one without setup uncertainty"
