@@ -146,22 +146,77 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Bring each macro's clock within a window of its registers' mean arrival with delay buffers at the pin.
-# The leaf nets also feed clock gates, which the registers behind them follow by the gate and its buffer.
-set macro_buffers 0
-for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+# Find the mean clock arrival of each clock's registers at the slow corner
+proc register_means {clock_ports} {
   set means {}
   foreach port $clock_ports {
     set pins [dict get [::clock_arrival::sinks $port] slow]
     dict set means $port [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
   }
+  return $means
+}
+
+# Take each late macro clock off the tree one level higher a round, with its repeater moved beside the buffer
+# that fed it, because the repeater and the driver at the pin come on top of a whole register path
+set macro_moves 0
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+  set means [register_means $clock_ports]
+  set changed 0
+  foreach pin $macro_clock_pins {
+    lassign $pin iterm port
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[pin_arrival [get_pins $name] slow $port] <= [dict get $means $port] + $macro_clock_window} continue
+    set driver [net_driver [$iterm getNet]]
+    set repeater [net_driver [[$driver findITerm A] getNet]]
+    if {$repeater eq "" || ![string match *_clock_repeater* [$repeater getName]]} continue
+    set input [$repeater findITerm A]
+    set tap [$input getNet]
+    set tap_driver [net_driver $tap]
+    set parent ""
+    if {$tap_driver ne "" && [string match BUF* [[$tap_driver getMaster] getName]]} {
+      set parent [[$tap_driver findITerm A] getNet]
+    }
+
+    # Drop the repeater where the tap is the tree's root net already
+    if {$parent eq "" || [net_driver $parent] eq ""} {
+      set trunk [[$repeater findITerm Y] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $tap
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $trunk
+      puts "cts: $name driven from [$tap getName] without its repeater"
+      incr macro_moves
+      incr changed
+      continue
+    }
+    $input disconnect
+    $input connect $parent
+    lassign [$tap_driver getLocation] tap_x tap_y
+    $repeater setLocation $tap_x $tap_y
+    $repeater setPlacementStatus PLACED
+    puts "cts: $name moved from [$tap getName] to [$parent getName]"
+    incr macro_moves
+    incr changed
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $macro_moves moves of macro clocks up the tree"
+
+# Bring each early macro clock within the window with delay buffers ahead of its driver, where they see a light load.
+# The leaf nets also feed clock gates, which the registers behind them follow by the gate and its buffer.
+set macro_buffers 0
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+  set means [register_means $clock_ports]
   set changed 0
   foreach pin $macro_clock_pins {
     lassign $pin iterm port
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set index [regsub -all {[^A-Za-z0-9]+} $name _]
     if {[pin_arrival [get_pins $name] slow $port] < [dict get $means $port] - $macro_clock_window} {
-      insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name] -buffer_name ${index}_clock_delay -net_name ${index}_clock_delayed
+      set driver [net_driver [$iterm getNet]]
+      insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins "[$driver getName]/A"] -buffer_name ${index}_clock_delay -net_name ${index}_clock_delayed
       incr macro_buffers
       incr changed
     }
@@ -170,6 +225,7 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+set means [register_means $clock_ports]
 foreach pin $macro_clock_pins {
   lassign $pin iterm port
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

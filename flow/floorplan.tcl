@@ -170,31 +170,65 @@ dict for {index inst} [find_macros fakeregfile_64x64 $fifo_pattern] {
   place_inside $inst $core_left [expr {$core_top - $fifo_height}] MY
 }
 
-# Cut the rows over the keep-out so that no cell, tap or rail lands inside
+# Cut the rows over a box so that no cell, tap or rail lands inside
+proc cut_rows {block dbu left bottom right top} {
+  set cut_left [expr {round($left * $dbu)}]
+  set cut_right [expr {round($right * $dbu)}]
+  set cut_bottom [expr {round($bottom * $dbu)}]
+  set cut_top [expr {round($top * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_bottom || [$box yMin] >= $cut_top} continue
+    if {[$box xMax] <= $cut_left || [$box xMin] >= $cut_right} continue
+    set row_site [$row getSite]
+    set site_step [$row getSpacing]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set left_sites [expr {($cut_left - $origin_x) / $site_step}]
+    set right_x [expr {$origin_x + int(ceil(double($cut_right - $origin_x) / $site_step)) * $site_step}]
+    set right_sites [expr {([$box xMax] - $right_x) / $site_step}]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orientation HORIZONTAL $left_sites $site_step
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $right_x $origin_y $orientation HORIZONTAL $right_sites $site_step
+    }
+  }
+}
+
+# Cut the rows over the keep-out
 lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
-set cut_left [expr {round(($keepout_left - $keepout_halo) * $dbu)}]
-set cut_right [expr {round(($keepout_right + $keepout_halo) * $dbu)}]
-set cut_bottom [expr {round(($keepout_bottom - $keepout_halo) * $dbu)}]
-set cut_top [expr {round(($keepout_top + $keepout_halo) * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $cut_bottom || [$box yMin] >= $cut_top} continue
-  if {[$box xMax] <= $cut_left || [$box xMin] >= $cut_right} continue
-  set row_site [$row getSite]
-  set site_step [$row getSpacing]
-  set name [$row getName]
-  set orientation [$row getOrient]
-  lassign [$row getOrigin] origin_x origin_y
-  set left_sites [expr {($cut_left - $origin_x) / $site_step}]
-  set right_x [expr {$origin_x + int(ceil(double($cut_right - $origin_x) / $site_step)) * $site_step}]
-  set right_sites [expr {([$box xMax] - $right_x) / $site_step}]
-  odb::dbRow_destroy $row
-  if {$left_sites > 0} {
-    odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orientation HORIZONTAL $left_sites $site_step
+cut_rows $block $dbu [expr {$keepout_left - $keepout_halo}] [expr {$keepout_bottom - $keepout_halo}] \
+  [expr {$keepout_right + $keepout_halo}] [expr {$keepout_top + $keepout_halo}]
+
+# Keep cells out of the bank channels, whose wiring to the banks' pins fills them. Hold buffers placed there
+# took the vertical tracks at the channels' mouths, where global routing overflowed.
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set channel_left [expr {$core_left + $west_strip + $pair * $pair_width + $bank_width}]
+  set channel_right [expr {$channel_left + $bank_channel}]
+  lappend channels [list $channel_left $core_bottom $channel_right [expr {$core_bottom + $bank_height}]]
+  lappend channels [list $channel_left [expr {$core_top - $bank_height}] $channel_right $core_top]
+}
+foreach channel $channels {
+  cut_rows $block $dbu {*}$channel
+  create_blockage -region $channel
+}
+
+# Keep the global placer out of each channel's mouth, where its wiring turns into the centre band; the taps
+# there stay, and repair may still legalize cells into it
+set mouth_depth [dict get $channel_mouth depth]
+set mouth_margin [dict get $channel_mouth margin]
+foreach channel $channels {
+  lassign $channel channel_left channel_bottom channel_right channel_top
+  if {$channel_bottom > $core_middle} {
+    set mouth [list [expr {$channel_left - $mouth_margin}] [expr {$channel_bottom - $mouth_depth}] [expr {$channel_right + $mouth_margin}] $channel_bottom]
+  } else {
+    set mouth [list [expr {$channel_left - $mouth_margin}] $channel_top [expr {$channel_right + $mouth_margin}] [expr {$channel_top + $mouth_depth}]]
   }
-  if {$right_sites > 0} {
-    odb::dbRow_create $block ${name}_east $row_site $right_x $origin_y $orientation HORIZONTAL $right_sites $site_step
-  }
+  create_blockage -region $mouth -soft
 }
 
 # Keep placement out of the keep-out too

@@ -27,9 +27,10 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 
-# Label the keep-out below its placement blockage
+# Label the keep-out below its placement blockage, the only square one
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {[$box dx] != [$box dy]} continue
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [$box yMin]]
   gui::add_label $x [expr {$y - 1.0}] "keep-out" "top center" white 14

@@ -14,7 +14,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Lay rails along the rows and straps over the core and the macros
+# Lay rails along the rows and straps over the core and the macros, with more M7 straps over the west strip
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -23,6 +23,9 @@ foreach layer {M5 M6 M7} {
     -spacing [dict get $strap($layer) spacing] -pitch [dict get $strap($layer) pitch] \
     -offset [dict get $strap($layer) offset] -extend_to_core_ring
 }
+add_pdn_stripe -grid core -layer M7 -width [dict get $west_strap width] -spacing [dict get $west_strap spacing] \
+  -pitch [dict get $west_strap pitch] -offset [dict get $west_strap offset] -number_of_straps [dict get $west_strap count] \
+  -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -37,6 +37,7 @@ set query_pattern {g_qbuf\\?\[([0-9]+)\\?\]}
 set fifo_pattern {u_noc_fifo}
 set query_gap 4.0
 set macro_row_halo 1.0
+set channel_mouth {depth 6.0 margin 4.0}
 
 # Floorplan: keep-out for the chip's monitor
 set keepout_size 24.0
@@ -61,6 +62,10 @@ set strap(M7) {width 0.544 spacing 0.2 pitch 5.4 offset 1.0}
 # The deck caps M6 and M7 at 0.64 um, so the grid gains by more straps, not wider ones. The register files'
 # supply pins get their own M5 straps, since one core strap a rail fed each of them.
 set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+# The west strip gets M7 straps between the core's, because the NoC FIFO in its north-west corner dropped 3.8%
+# when the chip's nearest M8 strap lay 50 um south of the die's north edge
+set west_strap {width 0.544 spacing 0.2 pitch 5.4 offset 3.7 count 7}
 set regfile_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 set grid_pin_layer M7
 set upper_cut_pitch 0.078
@@ -87,7 +92,7 @@ set clock_max_skew 40
 set clock_gate_buffer BUFx4_ASAP7_75t_L
 set macro_clock_driver BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_clock_window 20
+set macro_clock_window 12
 set macro_clock_rounds 8
 # Sign-off's exact extraction read fast-corner hold about 9 ps below the flow's on the frozen layout
 set hold_margin 10
@@ -95,7 +100,7 @@ set hold_margin 10
 # Sign-off read the V banks' clocks up to 17 ps later than the flow at FF, so hold repair aims 25 ps
 # further at the macros' inputs, on top of the SDC's 8 ps hold uncertainty
 set hold_uncertainty 8
-set macro_hold_extra 25
+set macro_hold_extra 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing

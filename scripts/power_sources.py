@@ -41,6 +41,9 @@ def main():
     parser.add_argument("--model", choices=("straps", "bumps"), default="straps",
                         help="straps: the chip's M8 straps land on every M7 strap of their net that they cross; "
                              "bumps: only the M7 straps under each bump's pad are fed")
+    parser.add_argument("--shift", type=float, default=0.0,
+                        help="move the chip's strap and bump pattern north by this many um (negative: south); "
+                             "rows are then laid at every pitch that falls on the straps")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     arguments = parser.parse_args()
@@ -58,7 +61,9 @@ def main():
     half = arguments.pitch / 2
     for net, offset in ((arguments.power, half), (arguments.ground, arguments.pitch)):
         points = []
-        y = bottom + offset
+        y = bottom + offset + arguments.shift
+        while y - arguments.pitch >= bottom:
+            y -= arguments.pitch
         while y < top:
             if arguments.model == "straps":
                 points.extend((strap_x, y) for strap_x, low, high in found[net] if low <= y <= high)
@@ -70,7 +75,9 @@ def main():
                             points.append((strap_x, y))
                     x += arguments.pitch
             y += arguments.pitch
-        print(f"# {net}: {len(points)} points, {arguments.model} model at a {arguments.pitch:g} um pitch", file=sys.stderr)
+        rows = sorted({round(y, 3) for _, y in points})
+        print(f"# {net}: {len(points)} points, {arguments.model} model at a {arguments.pitch:g} um pitch, "
+              f"shift {arguments.shift:g} um, rows at y = {', '.join(f'{y:.3f}' for y in rows)}", file=sys.stderr)
         listed = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in sorted(points, key=lambda p: (p[1], p[0])))
         print(f"sources.{net} = [{listed}]")
 
