@@ -203,8 +203,9 @@ lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
 cut_rows $block $dbu [expr {$keepout_left - $keepout_halo}] [expr {$keepout_bottom - $keepout_halo}] \
   [expr {$keepout_right + $keepout_halo}] [expr {$keepout_top + $keepout_halo}]
 
-# Keep cells out of the bank channels, whose wiring to the banks' pins fills them. Hold buffers placed there
-# took the vertical tracks at the channels' mouths, where global routing overflowed.
+# Keep the global placer out of the bank channels, whose wiring to the banks' pins fills them. Cells placed
+# there took the vertical tracks at the channels' mouths, where global routing overflowed. The rows stay,
+# because the tree builder ran its trunks around channels without rows and added 100 ps of insertion delay.
 set channels {}
 for {set pair 0} {$pair < 4} {incr pair} {
   set channel_left [expr {$core_left + $west_strip + $pair * $pair_width + $bank_width}]
@@ -213,8 +214,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   lappend channels [list $channel_left [expr {$core_top - $bank_height}] $channel_right $core_top]
 }
 foreach channel $channels {
-  cut_rows $block $dbu {*}$channel
-  create_blockage -region $channel
+  create_blockage -region $channel -soft
 }
 
 # Keep the global placer out of each channel's mouth, where its wiring turns into the centre band; the taps

@@ -65,7 +65,7 @@ set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # The west strip gets M7 straps between the core's, because the NoC FIFO in its north-west corner dropped 3.8%
 # when the chip's nearest M8 strap lay 50 um south of the die's north edge
-set west_strap {width 0.544 spacing 0.2 pitch 5.4 offset 3.7 count 7}
+set west_strap {width 0.64 spacing 0.2 pitch 5.4 offset 3.7 count 7}
 set regfile_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 set grid_pin_layer M7
 set upper_cut_pitch 0.078
@@ -97,10 +97,10 @@ set macro_clock_rounds 8
 # Sign-off's exact extraction read fast-corner hold about 9 ps below the flow's on the frozen layout
 set hold_margin 10
 
-# Sign-off read the V banks' clocks up to 17 ps later than the flow at FF, so hold repair aims 25 ps
-# further at the macros' inputs, on top of the SDC's 8 ps hold uncertainty
+# Sign-off's extraction read the macro clocks up to 27 ps later than the flow's at FF, most on the longest
+# trunks, so hold repair aims 25 ps further at the macros' inputs, on top of the SDC's 8 ps hold uncertainty
 set hold_uncertainty 8
-set macro_hold_extra 10
+set macro_hold_extra 25
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
