@@ -2,146 +2,498 @@ Melksham-ATTN integration notes
 ===============================
 
 Melksham-ATTN is delivered as one hard block, ``melksham_attn``, that the
-chip places once in every tile. This document gives what you need to place,
-connect, time and test it. The ports and their protocols are in the
-Melksham-ATTN interface document.
+chip places once in every tile. It comes in two revisions. The base
+revision is the layout of the frozen RTL. The ECO revision,
+``melksham_attn_eco``, is made from the routed base database by an ECO
+stage and changes how the selection slots are filled. Both have the same
+outline, pins, macros, power grid and clock trees, so you can place and
+connect either one in the same way. This document gives what you need to
+place, connect, time and test the block. The ports and their protocols are
+in the Melksham-ATTN interface document.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions from their final
+databases, the base revision into ``build/handoff/melksham_attn`` and the
+ECO revision into ``build/handoff/melksham_attn_eco``. The two folders hold
+the same files under the same names, and the ECO folder also holds the ECO
+lists and scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``melksham_attn.gds``, ``melksham_attn.lef``
+     - Layout and abstract. The macros are empty cells in the GDS, because
+       the kit has no layouts for them.
+   * - ``melksham_attn_SS_0p63V_100C.lib``, ``melksham_attn_TT_0p7V_25C.lib``,
+       ``melksham_attn_FF_0p77V_0C.lib``
+     - Timing models, one for each corner, named by the conditions of the
+       kit's Liberty for that corner.
+   * - ``melksham_attn.v``
+     - Logical netlist, flat, with escaped names, without fill and taps.
+   * - ``melksham_attn_physical.v``
+     - The same netlist with fill, taps and the VDD and VSS connections.
+       This is the netlist that LVS reads.
+   * - ``melksham_attn.spef``
+     - Parasitics. ASAP7 has one set of extraction rules for all corners, so
+       one SPEF serves SS, TT and FF.
+   * - ``melksham_attn.func.sdc``, ``melksham_attn.shift.sdc``
+     - Standalone constraints of the two modes, written from the final
+       database. Read them after the netlist and the SPEF.
+   * - ``pin_order.tcl``, ``pins.csv``
+     - Pin placement as ``place_pin`` commands and as a table (edge,
+       position, pin, layer, x and y in um).
+   * - ``scan_chains.txt``
+     - The scan chains and the order of their flops (section "Scan").
+   * - ``eco_changes.txt``, ``eco/`` (ECO revision only)
+     - The cells added, removed, moved and resized and the nets new,
+       removed, reconnected and rerouted, found by comparing the final DEF
+       files of the two revisions. ``eco/`` holds the ECO stage's scripts
+       and the RTL patch.
+   * - ``manifest.txt``
+     - The commit, the checksum of the final database, the sign-off status
+       of the run that judged it, and a sha256 line for every other file.
+
+Checking a delivery
+~~~~~~~~~~~~~~~~~~~
+
+Check the files of a revision against its manifest, in the revision's
+folder::
+
+    grep -E '^[0-9a-f]{64}  ' manifest.txt | sha256sum -c
+
+Use a delivery only when the manifest's ``sign-off`` line gives the verdict
+SIGNOFF PASS and says that the GDS and DEF it judged are the ones handed
+off. A line that reads "not judged" means that no sign-off report was in
+the build when the views were written, and such views are not signed off.
+The ``commit`` line lists any uncommitted files that the views were made
+with.
+
+Layout, abstract and netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS holds the block's cells and wiring. The 20 macro instances
+(``fakeram7_256x256``, ``fakeram_256x128``, ``fakeregfile_128x64`` and
+``fakeregfile_64x64``) are empty cells in it, so the GDS is complete only
+outside the macros.
+
+The LEF abstract gives the outline, the signal pins, the VDD and VSS pins on
+M7 and obstructions on M1 to M7. The obstructions also cover the keep-out
+(section "Keep-out for the monitor").
+
+The logical netlist serves timing and simulation. The physical netlist adds
+fill, taps and supply connections, and ``make handoff`` refuses it unless
+its other instances are exactly those of the logical netlist. The kit has no
+LVS deck. The physical netlist has been compared with the layout only by
+sign-off's tracing of the metal, which found no open or short in the whole
+sign-off run at a9d55ee, and a full LVS of it has not been run.
 
 Outline and pins
 ----------------
 
-The die is 382.482 x 287.550 um (109,983 um2) with the core inset by
-1.08 um on every side. The outline was derived from the synthesized cell area at
-52% starting utilization and an aspect of 4:3, and it is fixed from the RTL
-freeze on.
+The die is 382.482 x 287.550 um (109,983 um2), with the core inset by
+1.08 um on every side. The outline follows from the synthesized cell area
+of the frozen RTL at 52% starting utilization and an aspect of 4:3
+(specification, section "RTL freeze"), and it stays fixed for both
+revisions.
 
-Signal pins sit on M4 (west and east edges) and M5 (north and south edges)
-at a spacing of 0.24 um. They are grouped by interface and kept in
-data-flow order:
+Signal pins are placed on M4 on the west edge and on M5 on the north and
+south edges, 0.24 um apart. The east edge has no pins. The pins are grouped
+by interface and kept in data-flow order, with the bits of a bus in
+ascending order from the south or west end. The extents below are pin
+centres from the die's south-west corner, as ``pins.csv`` of the trial
+hand-off of the 13a141a layouts gives them. That hand-off's
+``pin_order.tcl`` is identical to the one of the current layout.
 
-============== ====== =====================================================
-Group          Edge   Position
-============== ====== =====================================================
-core_clk,      west   just above the query buffers
-core_rst_n
-tc_in          west   above the query buffers, up to the NoC FIFO
-tc_out         west   below the query buffers
-noc_clk,       north  from the east side of the NoC FIFO eastward
-noc_rst_n,
-noc_kv
-scan           south  south-west corner, scan_en first, then scan_in[k]
-                      and scan_out[k] in pairs
-============== ====== =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12 32
+
+   * - Pins, in order
+     - Edge
+     - Extent (um)
+   * - tc_out_valid, tc_out_ready, tc_out_data
+     - west
+     - y = 44.412 to 106.092
+   * - core_clk, core_rst_n
+     - west
+     - y = 181.452 and 181.692
+   * - tc_in_valid, tc_in_ready, tc_in_data
+     - west
+     - y = 187.452 to 249.132
+   * - noc_clk, noc_rst_n, noc_kv_valid, noc_kv_ready, noc_kv_data
+     - north
+     - x = 11.532 to 27.612
+   * - scan_en, then scan_in[k] and scan_out[k] in pairs for k = 0 to 19
+     - south
+     - x = 29.292 to 38.892
 
 The west edge beside the query buffers and the NoC FIFO carries no pins,
-because they could not be routed past the macros. The floorplan script
-writes the exact pin placement (``pin_order.tcl``) next to the layout, and
-the hand-off carries it.
+because pins there could not be routed past the macros. In ``pins.csv``
+position 1 is the southernmost pin of the west edge and the westernmost
+pin of the north and south edges.
 
-Keep-out
---------
+Keep-out for the monitor
+------------------------
 
-A 24 x 24 um region centred two thirds of the way from the west edge and at
-mid-height is kept free for the chip's process and thermal monitor. No
-cell, tap or rail lies inside it, and M1 to M4 are blocked over it. The
-chip may route over it on M5 and above.
+A 24 x 24 um region is kept free for the chip's process and thermal
+monitor. It spans x = 243.000 to 267.000 um and y = 131.760 to 155.760 um
+from the die's south-west corner, as the floorplan log of the current
+layout reports it. This places it about two thirds of the way from the west
+edge and at mid-height, snapped to the site and row grid.
+
+No cell, tap or rail of the block lies inside the region, and the rows are
+cut 1 um beyond it on every side. Routing on M1 to M4 is blocked over it, so
+the monitor and its own wiring there must stay on M1 to M4. Above the
+region, M5 to M7 carry the block's power straps and signal wires as over the
+rest of the block, and the block reserves no tracks on them for the
+monitor's connections. M8 and M9 over the region belong to the chip.
+
+Because the LEF abstract obstructs the region on every layer, a placer that
+reads the abstract sees no hole there. Place the monitor by the coordinates
+above.
 
 Clocks and resets
 -----------------
 
-============ =========== ==================================================
-Clock        Period      Notes
-============ =========== ==================================================
-core_clk     1.176 ns    one tree from the west pin, macros on the register
-                         tree through their own drivers
-noc_clk      1.000 ns    a small tree at the north-west corner
-============ =========== ==================================================
+============ =========== ====================================================
+Clock        Period      Registers and tree
+============ =========== ====================================================
+core_clk     1.176 ns    all logic but the NoC side of the FIFO. One tree from
+                         the west pin, with the macros on the register tree
+                         through their own drivers.
+noc_clk      1.000 ns    NoC port registers, FIFO write side and beat count.
+                         A small tree at the north-west corner.
+============ =========== ====================================================
 
-The clocks are asynchronous to each other and are never timed together
-except through the bounded crossings. Port budgets count from the mean
-clock arrival at the port registers, so the chip must add the block's
-insertion delay, given in the timing views, to its own clock balancing.
+The clocks are asynchronous, and the block assumes no phase or frequency
+relation between them. The only paths between them are these:
 
-Both resets are asynchronous inputs, active low, and must be asserted for
-at least four cycles of their own clock. Each is synchronized inside the
-block and bounded by a maximum delay of 1.0 ns from its pin.
+* the NoC FIFO's Gray write pointer into the core domain and its Gray read
+  pointer into the NoC domain,
+* the FIFO flush request and its acknowledge,
+* the two reset inputs, each into its own domain,
+* ``scan_en``, which reaches registers of both clocks.
 
-Constraints
------------
+Each of the first three enters a two-stage synchronizer and is bounded in
+the constraints by a maximum delay of 1.0 ns, one NoC period, without clock
+latency and without a hold check. ``scan_en`` is bounded the same way into
+the other clock's registers, which holds only because it changes while both
+clocks are stopped (section "Scan"). Sign-off's crossing check found every
+crossing declared in the whole run at a9d55ee.
 
-The constraints are in ``constraints/``, one file for each mode with shared
-files for the ports and the crossings:
+The constraints carry a setup uncertainty of 35 ps on core_clk and 30 ps on
+noc_clk and a hold uncertainty of 8 ps on both. Clock jitter beyond these
+margins is not covered by the block's timing. The timing models carry the
+insertion delay of each tree, which you add to the chip's clock balancing,
+because the port budgets count from the clock's arrival at the port
+registers.
 
-========================== ===================================================
-File                       Contents
-========================== ===================================================
-melksham_attn.func.sdc     functional mode: core_clk and noc_clk, uncertainty
-melksham_attn.shift.sdc    scan shift: both clocks at 10 ns, scan_en = 1
-ports.sdc                  port budgets, drivers, loads and derates
-crossings.sdc              the bounded crossings and reset inputs
-========================== ===================================================
+============ ========== ====== =====================
+Reset        Clock      Active Synchronizer
+============ ========== ====== =====================
+core_rst_n   core_clk   low    ``u_core_reset_sync``
+noc_rst_n    noc_clk    low    ``u_noc_reset_sync``
+============ ========== ====== =====================
 
-The port budgets are 470 ps in and 530 ps out on the tensor-core streams,
-550 ps each way on the NoC port, and a quarter of the period on the scan
-ports, each counted from the mean clock arrival at the port registers. Each
-exception in the files carries its reason.
+The reset pins may change at any time. Each is sampled directly by the
+two-stage synchronizer of its own domain, with no gate ahead of the first
+stage, so both assertion and release are synchronous. The specification
+requires this because no scan flip-flop of the kit has an asynchronous
+reset (specification, section "Clocks and resets"). The block therefore
+enters and leaves reset on edges of its own clock, and that clock must run
+while the reset is low. Hold each reset low for at least four cycles of its
+own clock. Either reset may be asserted alone while the other clock keeps
+running. The interface document, section "Resets", gives when the ports
+close and reopen around a reset.
+
+Inside the block the wire from each reset pin to its synchronizer is
+bounded to 1.0 ns and has no hold check, so the chip's reset wiring needs no
+timing relation to either clock.
+
+Port budgets
+------------
+
+Every data port is registered directly behind its pin. An input delay is
+the time after the clock edge by which the chip must present the input at
+the pin. An output delay is the time that the chip's path from the pin
+needs before the next edge, the setup of its register included. Both count
+from the mean clock arrival at the block's port registers, and both are given
+below with their share of the period. The minimum input and output delays
+are 0 ps on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - tc_in_valid, tc_in_data, tc_out_ready
+     - core_clk
+     - 470 ps (40%)
+     -
+   * - tc_in_ready, tc_out_valid, tc_out_data
+     - core_clk
+     -
+     - 530 ps (45%)
+   * - noc_kv_valid, noc_kv_data
+     - noc_clk
+     - 550 ps (55%)
+     -
+   * - noc_kv_ready
+     - noc_clk
+     -
+     - 550 ps (55%)
+   * - scan_in[0], scan_out[0]
+     - noc_clk
+     - 25%
+     - 25%
+   * - scan_in[1] to scan_in[19], scan_out[1] to scan_out[19]
+     - core_clk
+     - 25%
+     - 25%
+   * - scan_en
+     - both
+     - 25% of each
+     -
+
+The scan budgets come to 294 ps on core_clk and 250 ps on noc_clk in
+functional mode, and to 2.5 ns in shift mode. Every input, the clock and
+reset pins included, is driven by a ``BUFx4_ASAP7_75t_R`` (the kit's RVT
+buffer). Every output drives a load of 4 fF, except ``noc_kv_ready``, which
+drives 8 fF.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Rails run on M1 and M2
+along the rows. Straps of each net run over the core and the macros on M5
+every 5.4 um, on M6 every 2.7 um and on M7 every 5.4 um, and over the west
+strip one more M7 strap of each net lies between these, every 2.7 um. The
+register files have M5 straps of their own every 2.16 um. The M7 straps are
+the block's VDD and VSS pins in the LEF and run from y = 1.071 to
+286.479 um. M8 and M9 belong to the chip.
+
+The chip feeds the block through M8 straps that cross the block's M7
+straps. Each rail must have one M8 strap every 50 um, with the two rails
+offset by half a pitch, and each M8 strap must have a via to every M7 strap
+of its net that it crosses. The IR figure of sign-off takes these contacts
+as its feed points for both revisions, with the M8 straps at these heights
+above the die's south edge:
+
+==== ============================ ==========================================
+Net  Rows                         Heights (um)
+==== ============================ ==========================================
+VDD  y = 26.071 + 50k, k = 0 to 5 26.071, 76.071, 126.071, 176.071,
+                                  226.071, 276.071
+VSS  y = 51.071 + 50k, k = 0 to 4 51.071, 101.071, 151.071, 201.071,
+                                  251.071
+==== ============================ ==========================================
+
+These are 25 um and 50 um above the lower end of the M7 straps, and the
+sign-off configuration of each revision lists every contact.
+
+With these feeds the whole sign-off runs at a9d55ee (base) and 80c9a50
+(ECO) found a static drop of 1.00% on VDD and 2.82% on VSS. The limit of the
+specification is 3% of the supply on each rail (specification, section
+"Test and power"). Both layouts predate the west strip's extra M7 straps.
+The figure covers the block's grid from the M8 contacts down, so the drop in
+the chip's own grid comes on top of it. With fewer contacts the block's own
+drop grows. Fed only under 16 um bump pads at the same 50 um pitch, the
+block's grid alone would drop 3.22% on VDD and 5.16% on VSS (estimate in the
+run record *Power grid and feed points*).
+
+Strap position tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR drop at moved strap positions is given in the run record of the
+closure runs.
+
+Timing views
+------------
+
+The timing models describe the block at its pins for functional mode. Each
+one is written in a session that loads only its own corner's libraries, so
+that every corner carries its own clock-to-output delays. The corners are
+those of the kit's Liberty operating conditions:
+
+=================================== ===================== =======================
+File                                Kit conditions        Library name inside
+=================================== ===================== =======================
+``melksham_attn_SS_0p63V_100C.lib`` PVT_0P63V_100C,       ``melksham_attn_slow``
+                                    0.63 V, 100 C
+``melksham_attn_TT_0p7V_25C.lib``   PVT_0P7V_25C,         ``melksham_attn_typical``
+                                    0.7 V, 25 C
+``melksham_attn_FF_0p77V_0C.lib``   PVT_0P77V_0C,         ``melksham_attn_fast``
+                                    0.77 V, 0 C
+=================================== ===================== =======================
+
+To time the block's netlist itself, for instance in shift mode, read
+``melksham_attn.v``, then ``melksham_attn.spef``, then the mode's SDC. The
+SDC names registers and pins of the netlist, so it cannot come first. Load
+the kit's LVT and SLVT standard-cell Liberty of the corner, its RVT buffer
+Liberty for the driving cell, and the Liberty of the four macros. The SDC
+names the driving cell without a library, so a session with any one corner
+finds it. The clocks are propagated.
+
+``make handoff`` times the netlist with each standalone SDC and with the
+project's constraints, at SS, TT and FF together and at each corner alone,
+and refuses the SDC unless the worst and total slacks agree, endpoint by
+endpoint when all corners are loaded. It also refuses an SDC that sources
+another file, names a file or holds a command that is not SDC. In the trial
+hand-off of the 13a141a layouts both modes of both revisions passed this
+check.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+* The timing models are made in functional mode only. There is no model of
+  shift mode, so time shift with the netlist, the SPEF and the shift SDC.
+* When it writes the models, the layout tool warns that they leave out path
+  exceptions with ``-through`` or ``-to``. In the block's constraints these
+  are the bounds of ``scan_en`` into the other clock's registers and the
+  bounds of the crossings into their synchronizers. The models can be
+  pessimistic or optimistic on those paths.
+* The library names inside the models stay ``melksham_attn_slow``,
+  ``melksham_attn_typical`` and ``melksham_attn_fast`` whatever the file
+  is called.
+* The kit's Liberty of the macros is typical only (operating conditions
+  ``tt_1.0_25.0``, stated as 0.7 V and 25 C), and the models use it at every
+  corner. Timing through the macros is therefore an estimate in every
+  corner. The constraints derate the macros by 10% (0.90 early, 1.10 late)
+  against 5% for cells and wires.
+* The project's constraints count each port budget from the mean clock
+  arrival at the port registers, which sign-off finds for each corner. The
+  standalone SDC instead names one reference register for each clock,
+  chosen with all three corners loaded: ``u_noc_port.port_data_q[43]`` for
+  noc_clk and a ``probability_q`` register of the softmax unit for
+  core_clk. In a session with one corner the budgets count from that
+  register and can differ from sign-off's by the difference between its
+  arrival and that corner's mean.
+* The SPEF was extracted by the layout tool with the kit's rules and
+  sign-off's via resistances. Sign-off extracts afresh, and its parasitics
+  can differ.
+* LVS of the physical netlist has not been run outside sign-off's tracing
+  of the metal (section "Hand-off views").
 
 Scan
 ----
 
 Every register is a scan flip-flop. Chain ``k`` runs from ``scan_in[k]`` to
-``scan_out[k]`` under the shared ``scan_en``. Chain 0 holds the noc_clk
-registers and chains 1 to 19 the core_clk registers, cut in stripes from
-west to east. The kit's scan flip-flops have an inverting output, so a chain
-returns its input inverted when its length is odd. The stitch writes the
-order of every chain (``scan_chains.txt``) next to the layout, and the
-hand-off carries it. A shift simulation of the stitched and of the routed
-netlist (``make scan-shift``) checks every chain's length and inversion.
+``scan_out[k]`` under the shared ``scan_en``, and every chain shifts on the
+rising edge of its clock. Chain 0 holds the noc_clk registers and chains 1
+to 19 the core_clk registers, cut in stripes from west to east and stitched
+by location after placement. The lengths below are those of
+``scan_chains.txt`` in the trial hand-off of the 13a141a layouts, which
+match the stitch of the current layout. The file delivered with the views
+is the reference.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
-The block has one supply, VDD, and one ground, VSS. Rails run on M1 and M2,
-straps on M5 and M6 every 2.7 um (M5 5.4 um) and on M7 every 5.4 um, over
-the whole block. The register files get M5 straps every 2.16 um of their
-own. M8 and M9 belong to the chip, which connects its grid to the block's M7
-straps.
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0
+     - noc_clk
+     - 114
+   * - 3
+     - core_clk
+     - 848
+   * - 7, 10, 13, 16
+     - core_clk
+     - 840
+   * - 1, 2, 4 to 6, 8, 9, 11, 12, 14, 15, 17 to 19
+     - core_clk
+     - 841
+   * - all 20
+     -
+     - 16,096 in all
 
-The block's static IR drop is analysed with the chip's M8 straps as the
-feed. Each rail has one M8 strap every 50 um, VDD 25 um and VSS 50 um above
-the lower end of the M7 straps, and each M8 strap has a via to every M7
-strap of its net that it crosses. The chip must give the block at least
-these connections. With fewer, the block's own drop grows: fed only under
-16 um bump pads at the same 50 um pitch, the block's grid alone dropped
-more than 3% (run record *Power grid and feed points*). The drop limit
-of the requirements is 3% per rail in all, so the chip's grid above M7 must
-stay within what the block leaves of it, as given in the README's table.
+``scan_chains.txt`` first gives one line for each chain with its clock,
+edge, length, scan_in, scan_out and the number of inversions from scan_in to
+scan_out. Then it gives one line for each flop with its chain, its position
+(1 is next to scan_in), the instance, the cell and the output that carries
+the scan data. The kit's scan flip-flops pass the scan data through their
+inverting output, and inverters in the chain add to the count, so a chain
+returns its data inverted when its inversion count is odd. ``make handoff``
+traces the chains in the final database and refuses the views unless the
+order equals the stitched order.
 
-Hand-off views
---------------
+Shift mode
+~~~~~~~~~~
 
-``make final`` builds the views of the routed layout from a clean
-checkout into ``build/melksham_attn/final/``:
+Keep ``scan_en`` at 0 in functional operation. Change it only while both
+clocks are stopped. With ``scan_en`` at 1 every flop takes its scan input,
+every clock gate is open, and every enable and write enable of the 20 macros
+is held low, so no memory is written or enabled during shift.
 
-==================== ========================================================
-View                 File
-==================== ========================================================
-GDS                  ``final.gds``
-LEF abstract         ``melksham_attn.lef``
-Liberty              ``melksham_attn_slow.lib``, ``_typical.lib``, ``_fast.lib``
-netlist              ``melksham_attn.v``
-parasitics           ``melksham_attn.spef``
-constraints          ``melksham_attn.sdc``
-pin placement        ``pin_order.tcl``
-scan chains          ``scan_chains.txt``
-==================== ========================================================
+The shift constraints time both clocks at 10 ns with ``scan_en`` held at 1,
+a setup uncertainty of 35 ps and a hold uncertainty of 8 ps on both clocks,
+and the scan budgets of the section "Port budgets". In functional mode
+``scan_en`` is left free, so that the paths of a capture cycle are timed as
+well.
 
-The Liberty views are written one corner per session, so that the fast view
-carries the fast clock-to-output delays.
+The shift simulation passed through 20 of 20 chains of the routed base
+netlist at a9d55ee (``make scan-shift-final``) and of the ECO netlist at
+80c9a50 (``make scan-shift-eco``). The ECO run found every macro enable low
+during shift, and so does the shift simulation of the stitched base netlist
+that CI runs (``make scan-shift``). Scan capture has not been simulated.
 
-``make eco`` builds the same views of the ECO revision into
-``build/eco/melksham_attn/final/``, from the routed base database and the
-ECO stage script ``flow/eco.tcl``. The ECO revision keeps the base
-revision's outline, pins, pin order, scan chains, clock trees and power
-grid, so the chip can take either revision's views in the same place. The
-ECO stage records the cells that it added and moved in
-``build/eco/melksham_attn/eco_cells.txt``.
+ECO revision
+------------
+
+In the ECO revision slots 6 and 7 of every selection are reserved for
+block 0 and the newest block, and the ranking fills slots 0 to 5 from the
+other blocks, so no block is gathered twice (specification, section "ECO
+revision"). The result beats keep their format. A head's result header
+reports the two reserved blocks in the block and valid fields of slots 6
+and 7, after the ranked blocks in slot order. The schedule and the cycle
+count of a group are those of the base revision. The RTL of the revision is
+the frozen RTL with the patch in ``eco/`` applied.
+
+The ECO stage adds its logic to the routed base database and moves only the
+cells in its way. ``eco_changes.txt`` lists each added, removed, moved and
+resized cell with its place in um and its orientation, then the new,
+removed, reconnected and rerouted nets. Fill cells are left out, and the
+header says whether the supply nets changed. The whole ECO sign-off run at
+80c9a50 counted 38 cells added and 1 moved, against limits of 150 and 400
+in the ECO sign-off configuration.
+
+Compatibility with the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Kept as in the base
+     - Checked by
+   * - ports, pin placement, pin order, outline, clock trees
+     - the frozen table of sign-off, in the whole ECO sign-off run at 80c9a50
+   * - macros and their placement, VDD and VSS wiring with its vias,
+       16,096 registers and 2,124 clock gates
+     - ``make check-frozen`` on the layouts of 13a141a
+   * - order of the scan chains
+     - ``make handoff``, which refuses an ECO chain whose order differs from
+       the base's stitch
+
+Both revisions are timed with the same project constraints. In the trial
+hand-off of the 13a141a layouts the two revisions' ``pin_order.tcl``,
+``pins.csv`` and standalone SDC files were identical, and their LEF
+abstracts differed only in the obstructions.
+
+The timing differences are small. In the whole sign-off runs the worst
+setup slack at SS in functional mode was +12.5 ps in the base (a9d55ee) and
++11.9 ps in the ECO revision (80c9a50), on the same path from ``scan_en`` to
+the NoC FIFO's write enable. The hold slacks were the same in both, +29.6 ps
+at SS, +16.7 ps at TT and +11.5 ps at FF (run record *ECO stage on the
+routed base*). The wiring of the two revisions differs, so time each one with
+its own timing models, netlist, SPEF and SDC.
