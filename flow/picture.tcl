@@ -30,7 +30,7 @@ gui::set_display_controls "Misc/Detailed view" visible true
 # Label the keep-out below its placement blockage, the only square one
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box dx] != [$box dy]} continue
+  if {[$box getDX] != [$box getDY]} continue
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [$box yMin]]
   gui::add_label $x [expr {$y - 1.0}] "keep-out" "top center" white 14
