@@ -299,21 +299,37 @@ VSS  y = 51.071 + 50k, k = 0 to 4 51.071, 101.071, 151.071, 201.071,
 These are 25 um and 50 um above the lower end of the M7 straps, and the
 sign-off configuration of each revision lists every contact.
 
-With these feeds the whole sign-off runs at a9d55ee (base) and 80c9a50
-(ECO) found a static drop of 1.00% on VDD and 2.82% on VSS. The limit of the
-specification is 3% of the supply on each rail (specification, section
-"Test and power"). Both layouts predate the west strip's extra M7 straps.
-The figure covers the block's grid from the M8 contacts down, so the drop in
-the chip's own grid comes on top of it. With fewer contacts the block's own
-drop grows. Fed only under 16 um bump pads at the same 50 um pitch, the
-block's grid alone would drop 3.22% on VDD and 5.16% on VSS (estimate in the
-run record *Power grid and feed points*).
+With these feeds the whole sign-off run at 2827922 found a static drop of
+0.79% on VDD and 2.00% on VSS, worst at the NoC FIFO in the north-west
+corner (run record *Closure: whole sign-off run of both revisions*). The
+limit of the specification is 3% of the supply on each rail (specification,
+section "Test and power"). The figure covers the block's grid from the M8
+contacts down, so the drop in the chip's own grid comes on top of it. With
+fewer contacts the block's own drop grows. Fed only under 16 um bump pads at
+the same 50 um pitch, the block's grid before the west strip's extra M7
+straps would drop 3.22% on VDD and 5.16% on VSS (estimate in the run record
+*Power grid and feed points*).
 
 Strap position tolerance
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The IR drop at moved strap positions is given in the run record of the
-closure runs.
+The chip's M8 straps need not fall at the heights above. The table gives the
+drop with the whole pattern moved north by the shift shown, from sign-off's
+IR check on the layout of 2827922 (``make ir-offsets``, run record
+*Closure: macro clocks, hold padding, feed robustness and routing*). Each
+rail stays within 3% at every position, and the worst is 2.85% with a VDD
+row 50 um below the die's north edge.
+
+================================================ ======= ======= =======
+Pattern                                          Shift   VDD     VSS
+================================================ ======= ======= =======
+as above                                         0       0.79%   2.00%
+rails exchanged (half a pitch)                   +25 um  2.04%   0.77%
+VSS row 50 um below the north edge               -13.52  0.99%   2.65%
+VDD row 50 um below the north edge               +11.48  2.85%   0.98%
+VSS row 50 um above the south edge               -1.07   0.77%   2.13%
+VDD row 50 um above the south edge               +23.93  2.14%   0.77%
+================================================ ======= ======= =======
 
 Timing views
 ------------

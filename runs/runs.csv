@@ -20,3 +20,8 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 015-eco-trial,2026-12-21,6b21483 (base a9d55ee),eco route,0.0102,0.0,0.0159,0.0119,,0,92048,13486.6,"ECO stage on the routed base database: 40 cells added, 2 moved, 0 removed, 126 nets rerouted, 0 router markers; timing from the flow's extraction; sign-off --only equiv, frozen and goals pass; see 009-eco.rst"
 016-eco-whole-run,2026-12-21,ab18e69,eco signoff,0.0122,0.0,,0.0115,,0,92048,13486.6,"ECO revision's whole sign-off run from a clean checkout: SIGNOFF FAIL, 28 checks passed; 12 pins of slot 6's mux copies over the slew limit (0.345 ns, one tie-cell net); 40 cells added, 2 moved; see 009-eco.rst"
 017-eco-signoff-pass,2026-12-21,80c9a50,eco signoff,0.0119,0.0,,0.0115,,0,92046,13486,"ECO revision's whole sign-off run from a clean checkout: SIGNOFF PASS, 29 checks passed; 38 cells added, 1 moved, 122 nets rerouted; frozen ports, pins, pin order, outline and clock trees; see 009-eco.rst"
+018-macro-taps,2026-12-21,before 4ac5c59,route,0.0215,0.0,0.0308,0.0119,33,0,87570,13019.3,"macro clocks taken off the tree at the depth of their registers (-11 to +35 ps at the tree, SS); macro hold margin still 25 ps; global routing 33 edges over, at the K channels' mouths; see 010-closure.rst"
+019-macro-margin-10,2026-12-21,before 4ac5c59,route,0.0226,0.0,0.0963,0.0100,19,0,80747,12664.6,"repeater dropped at the root, delay buffers ahead of the driver (-10 to +18 ps at the tree), macro hold margin 10 ps; hold cells on the bank write data from about 4600 to about 800; see 010-closure.rst"
+020-channel-rows-cut,2026-12-21,4ac5c59,route,0.0655,0.0,0.0702,0.0101,4,0,82466,12818.8,"rows cut in the bank channels, mouths under soft blockages, west M7 straps doubled: channel-mouth overflow gone, but core_clk insertion 398 ps at SS (the tree ran around the channels); sign-off's extraction of this kind of layout read kbank 6's clock 22.7 ps later at FF; see 010-closure.rst"
+021-rows-cut-margin-25,2026-12-21,before a6908f7,route,0.0338,0.0,0.0518,0.0111,5,0,93609,13663.5,"as 020 with the macro hold margin back at 25 ps: 93609 cells and 369 ps insertion; not kept"
+022-soft-channels,2026-12-21,a6908f7,route,0.0440,0.0,0.1290,0.0101,3,0,83250,12783.2,"channels keep their rows under soft blockages, macro hold margin 25 ps, west M7 straps 0.64 um: insertion 300.6 ps, 3 edges over with free tracks; the layout of 2827922; see 010-closure.rst"
