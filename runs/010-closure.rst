@@ -1,5 +1,5 @@
 Closure: macro clocks, hold padding, feed robustness and routing
-===============================================================
+================================================================
 
 The base revision signed off at a9d55ee with +12.5 ps of setup at SS, with
 the macros' clocks up to 96 ps behind their registers, 26,006 cells added
