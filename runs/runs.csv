@@ -25,3 +25,4 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 020-channel-rows-cut,2026-12-21,4ac5c59,route,0.0655,0.0,0.0702,0.0101,4,0,82466,12818.8,"rows cut in the bank channels, mouths under soft blockages, west M7 straps doubled: channel-mouth overflow gone, but core_clk insertion 398 ps at SS (the tree ran around the channels); sign-off's extraction of this kind of layout read kbank 6's clock 22.7 ps later at FF; see 010-closure.rst"
 021-rows-cut-margin-25,2026-12-21,before a6908f7,route,0.0338,0.0,0.0518,0.0111,5,0,93609,13663.5,"as 020 with the macro hold margin back at 25 ps: 93609 cells and 369 ps insertion; not kept"
 022-soft-channels,2026-12-21,a6908f7,route,0.0440,0.0,0.1290,0.0101,3,0,83250,12783.2,"channels keep their rows under soft blockages, macro hold margin 25 ps, west M7 straps 0.64 um: insertion 300.6 ps, 3 edges over with free tracks; the layout of 2827922; see 010-closure.rst"
+023-closure-signoff,2026-12-21,2827922,signoff,0.0515,0.0,0.1907,0.0089,3,0,83250,12783.2,"make signoff from a clean checkout, both revisions in one call, 3 h 34 min: base SIGNOFF PASS (28 checks), ECO SIGNOFF PASS (29 checks, 38 added, 2 moved, setup +51.3 ps); own checks, frozen check and both ECO equivalence steps pass; IR 0.79% and 2.00%; see 011-closure-signoff.rst"

@@ -26,7 +26,7 @@ south-west corner.
 **Status: both revisions signed off at 2827922.** One `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of 2827922 rebuilt both
 revisions and ended SIGNOFF PASS for `melksham_attn` (28 checks) and for
-`melksham_attn_eco` (ECO_CHECKS checks), with the project's own checks
+`melksham_attn_eco` (29 checks), with the project's own checks
 passing (runs/011-closure-signoff.rst). The closure work before it is in
 runs/010-closure.rst. Release 1.0 is not named yet: its run with
 `--release` and `make handoff` from a clean checkout of the release commit
@@ -64,11 +64,11 @@ at ae217bb, outline fixed at c1b50ab) unless the row names another run.
 | Scan shift, 20 chains | every chain | 20 of 20 on the routed netlists of both revisions | `make scan-shift-final` and `make scan-shift-eco` in the whole run at 2827922 |
 | No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` in the whole run at 2827922 |
 | Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` at 2827922, CI |
-| ECO revision, whole sign-off run | SIGNOFF PASS | ECO_RESULT | ECO whole run at 2827922 (`runs/signoff.csv`, rows `melksham_attn_eco`) |
+| ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 29 checks; setup +51.3 ps (SS), hold +8.9 ps (FF), IR 0.79% and 2.00% | ECO whole run at 2827922 (`runs/signoff.csv`, rows `melksham_attn_eco`) |
 | ECO cells added and moved | at most 150 and 400 | 38 and 2 | ECO stage in the whole run at 2827922 |
-| ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | ECO_FROZEN | ECO whole run at 2827922 |
-| ECO revision, frozen macros and supply grid | no change, no register added | ECO_CHECK_FROZEN | `make check-frozen` in the whole run at 2827922 |
-| ECO revision, equivalence with its RTL | proved | ECO_EQUIV | `make eco-equivalence` in the whole run at 2827922 |
+| ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | no change | ECO whole run at 2827922 |
+| ECO revision, frozen macros and supply grid | no change, no register added | 20 macros, VDD and VSS wiring with its vias, 16,096 registers and 2,124 clock gates as in the base | `make check-frozen` in the whole run at 2827922 |
+| ECO revision, equivalence with its RTL | proved | ECO layout against ECO synthesis in 32 s, ECO synthesis against ECO RTL in 21 s | `make eco-equivalence` in the whole run at 2827922 |
 | ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL; all 12 fail on the base RTL, as they must (tests/README.rst) | `make eco-bench` in CI |
 
 ## Closed since a9d55ee
@@ -86,7 +86,9 @@ at ae217bb, outline fixed at c1b50ab) unless the row names another run.
 - The ECO revision's own equivalence run now decides, its frozen macros and
   supply grid are checked, and both revisions ran in one `make signoff`.
 - `make handoff` builds both revisions' views with a manifest
-  (doc/integration.rst, section "Hand-off views").
+  (doc/integration.rst, section "Hand-off views"). It ran in the clean
+  checkout of 2827922 after the whole run, and both manifests find the
+  judged GDS and DEF handed off.
 
 ## Open items
 
