@@ -419,7 +419,7 @@ handoff: $(FINAL)/final.gds $(ECO_BUILD)/final/final.gds
 	@echo "handoff: both revisions written to $(HANDOFF_ROOT)"
 
 # The SDC check must refuse the final views' copy, which sources the project's files and the sign-off
-# helper, and a standalone copy without its setup uncertainty
+# installation's own Tcl file, and a standalone copy without its setup uncertainty
 HANDOFF_FAILS := $(BUILD)/handoff_fails
 
 handoff-fails: $(FINAL)/final.gds
