@@ -375,15 +375,23 @@ eco-layout-equivalence: $(ECO_BUILD)/final/final.gds $(ECO_BUILD)/synth/synth.v
 eco-synthesis-equivalence: $(ECO_BUILD)/synth/synth.v
 	$(call run_synthesis_equivalence,$(ECO_EQUIVALENCE)/synthesis,$(ECO_BUILD)/synth,$(ECO_RTL_FILES),ECO synthesis against ECO RTL)
 
-# The layout step must not prove a copy of the ECO netlist whose first slot 6 capture gate is an OR. The proof
-# of that copy ends undecided rather than with a trace, so this shows only that the copy is not proved.
+# The layout step must refute a copy of the ECO netlist with the tc_in_ready output buffer made an inverter, and
+# must not prove a copy whose first slot 6 capture gate is an OR. That gate loads u_gather.block_q[36], which no
+# reset sets, and the copy differs only when the register powers up at 1 and a whole group has passed, thousands of
+# cycles deep. Its proof therefore ends undecided rather than with a trace.
 eco-equivalence-fails: $(ECO_BUILD)/final/final.gds
 	@mkdir -p $(ECO_EQUIVALENCE)
+	sed -e 's/^ BUFx2_ASAP7_75t_L output8750 (/ INVx2_ASAP7_75t_L output8750 (/' $(ECO_BUILD)/final/$(DESIGN).v > $(ECO_EQUIVALENCE)/inverted_ready.v
+	@grep -A1 -F " INVx2_ASAP7_75t_L output8750 (" $(ECO_EQUIVALENCE)/inverted_ready.v | grep -F ".Y(tc_in_ready)"
+	@$(MAKE) --no-print-directory eco-layout-equivalence ECO_NETLIST=$(ECO_EQUIVALENCE)/inverted_ready.v ECO_LAYOUT_JOB=inverted_ready \
+	  > $(ECO_EQUIVALENCE)/inverted_ready.log 2>&1; grep "^equivalence:" $(ECO_EQUIVALENCE)/inverted_ready.log
+	@grep -q "^equivalence: .*: FAIL, not equivalent" $(ECO_EQUIVALENCE)/inverted_ready.log || \
+	  { echo "eco-equivalence-fails: the layout step did not refute an inverted tc_in_ready"; exit 1; }
 	sed -e 's/^ AND2x2_ASAP7_75t_L eco_capture_0 / OR2x2_ASAP7_75t_L eco_capture_0 /' $(ECO_BUILD)/final/$(DESIGN).v > $(ECO_EQUIVALENCE)/or_capture.v
 	@grep -F " OR2x2_ASAP7_75t_L eco_capture_0 " $(ECO_EQUIVALENCE)/or_capture.v
 	@if $(MAKE) --no-print-directory eco-layout-equivalence ECO_NETLIST=$(ECO_EQUIVALENCE)/or_capture.v ECO_LAYOUT_JOB=or_capture; then \
 	  echo "eco-equivalence-fails: the layout step proved an OR in place of an AND"; exit 1; fi
-	@echo "eco-equivalence-fails: the changed netlist is not proved"
+	@echo "eco-equivalence-fails: the inverted output is refuted and the changed capture gate is not proved"
 
 # Hand-off views of both revisions for the chip, each in its own folder under build/handoff with a manifest
 .PHONY: handoff handoff-fails
