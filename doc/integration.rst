@@ -90,7 +90,8 @@ fill, taps and supply connections, and ``make handoff`` refuses it unless
 its other instances are exactly those of the logical netlist. The kit has no
 LVS deck. The physical netlist has been compared with the layout only by
 sign-off's tracing of the metal, which found no open or short in the whole
-sign-off run at a9d55ee, and a full LVS of it has not been run.
+sign-off runs of release 1.0 (commit cfec6f9), and a full LVS of it has not
+been run.
 
 Outline and pins
 ----------------
@@ -105,9 +106,8 @@ Signal pins are placed on M4 on the west edge and on M5 on the north and
 south edges, 0.24 um apart. The east edge has no pins. The pins are grouped
 by interface and kept in data-flow order, with the bits of a bus in
 ascending order from the south or west end. The extents below are pin
-centres from the die's south-west corner, as ``pins.csv`` of the trial
-hand-off of the 13a141a layouts gives them. That hand-off's
-``pin_order.tcl`` is identical to the one of the current layout.
+centres from the die's south-west corner, as ``pins.csv`` of release 1.0
+gives them for both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ the constraints by a maximum delay of 1.0 ns, one NoC period, without clock
 latency and without a hold check. ``scan_en`` is bounded the same way into
 the other clock's registers, which holds only because it changes while both
 clocks are stopped (section "Scan"). Sign-off's crossing check found every
-crossing declared in the whole run at a9d55ee.
+crossing declared in the release run at cfec6f9.
 
 The constraints carry a setup uncertainty of 35 ps on core_clk and 30 ps on
 noc_clk and a hold uncertainty of 8 ps on both. Clock jitter beyond these
@@ -299,9 +299,9 @@ VSS  y = 51.071 + 50k, k = 0 to 4 51.071, 101.071, 151.071, 201.071,
 These are 25 um and 50 um above the lower end of the M7 straps, and the
 sign-off configuration of each revision lists every contact.
 
-With these feeds the whole sign-off run at 2827922 found a static drop of
-0.79% on VDD and 2.00% on VSS, worst at the NoC FIFO in the north-west
-corner (run record *Closure: whole sign-off run of both revisions*). The
+With these feeds the sign-off runs of release 1.0 found a static drop of
+0.79% on VDD and 2.00% on VSS in both revisions, worst at the NoC FIFO in
+the north-west corner (run record *Release 1.0*). The
 limit of the specification is 3% of the supply on each rail (specification,
 section "Test and power"). The figure covers the block's grid from the M8
 contacts down, so the drop in the chip's own grid comes on top of it. With
@@ -315,7 +315,8 @@ Strap position tolerance
 
 The chip's M8 straps need not fall at the heights above. The table gives the
 drop with the whole pattern moved north by the shift shown, from sign-off's
-IR check on the layout of 2827922 (``make ir-offsets``, run record
+IR check on the layout of 2827922, whose DEF is that of release 1.0
+(``make ir-offsets``, run record
 *Closure: macro clocks, hold padding, feed robustness and routing*). Each
 rail stays within 3% at every position, and the worst is 2.85% with a VDD
 row 50 um below the die's north edge.
@@ -362,9 +363,8 @@ finds it. The clocks are propagated.
 project's constraints, at SS, TT and FF together and at each corner alone,
 and refuses the SDC unless the worst and total slacks agree, endpoint by
 endpoint when all corners are loaded. It also refuses an SDC that sources
-another file, names a file or holds a command that is not SDC. In the trial
-hand-off of the 13a141a layouts both modes of both revisions passed this
-check.
+another file, names a file or holds a command that is not SDC. In the
+hand-off of release 1.0 both modes of both revisions passed this check.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -406,9 +406,8 @@ Every register is a scan flip-flop. Chain ``k`` runs from ``scan_in[k]`` to
 rising edge of its clock. Chain 0 holds the noc_clk registers and chains 1
 to 19 the core_clk registers, cut in stripes from west to east and stitched
 by location after placement. The lengths below are those of
-``scan_chains.txt`` in the trial hand-off of the 13a141a layouts, which
-match the stitch of the current layout. The file delivered with the views
-is the reference.
+``scan_chains.txt`` in the hand-off of release 1.0, the same in both
+revisions. The file delivered with the views is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -422,11 +421,11 @@ is the reference.
      - 114
    * - 3
      - core_clk
-     - 848
-   * - 7, 10, 13, 16
+     - 849
+   * - 4, 7, 10, 13, 16
      - core_clk
      - 840
-   * - 1, 2, 4 to 6, 8, 9, 11, 12, 14, 15, 17 to 19
+   * - 1, 2, 5, 6, 8, 9, 11, 12, 14, 15, 17 to 19
      - core_clk
      - 841
    * - all 20
@@ -458,8 +457,8 @@ and the scan budgets of the section "Port budgets". In functional mode
 well.
 
 The shift simulation passed through 20 of 20 chains of the routed base
-netlist at a9d55ee (``make scan-shift-final``) and of the ECO netlist at
-80c9a50 (``make scan-shift-eco``). The ECO run found every macro enable low
+netlist (``make scan-shift-final``) and of the ECO netlist (``make
+scan-shift-eco``) in the release run at cfec6f9. The ECO run found every macro enable low
 during shift, and so does the shift simulation of the stitched base netlist
 that CI runs (``make scan-shift``). Scan capture has not been simulated.
 
@@ -479,9 +478,9 @@ The ECO stage adds its logic to the routed base database and moves only the
 cells in its way. ``eco_changes.txt`` lists each added, removed, moved and
 resized cell with its place in um and its orientation, then the new,
 removed, reconnected and rerouted nets. Fill cells are left out, and the
-header says whether the supply nets changed. The whole ECO sign-off run at
-80c9a50 counted 38 cells added and 1 moved, against limits of 150 and 400
-in the ECO sign-off configuration.
+header says whether the supply nets changed. The ECO sign-off run of
+release 1.0 counted 38 cells added and 2 moved, against limits of 150 and
+400 in the ECO sign-off configuration.
 
 Compatibility with the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,23 +492,22 @@ Compatibility with the base
    * - Kept as in the base
      - Checked by
    * - ports, pin placement, pin order, outline, clock trees
-     - the frozen table of sign-off, in the whole ECO sign-off run at 80c9a50
+     - the frozen table of sign-off, in the ECO sign-off run of release 1.0
    * - macros and their placement, VDD and VSS wiring with its vias,
        16,096 registers and 2,124 clock gates
-     - ``make check-frozen`` on the layouts of 13a141a
+     - ``make check-frozen`` in the release run at cfec6f9
    * - order of the scan chains
      - ``make handoff``, which refuses an ECO chain whose order differs from
        the base's stitch
 
-Both revisions are timed with the same project constraints. In the trial
-hand-off of the 13a141a layouts the two revisions' ``pin_order.tcl``,
-``pins.csv`` and standalone SDC files were identical, and their LEF
-abstracts differed only in the obstructions.
+Both revisions are timed with the same project constraints. In the
+hand-off of release 1.0 the two revisions' ``pin_order.tcl``, ``pins.csv``,
+standalone SDC files and scan chain order are identical, and their LEF
+abstracts differ only in the obstructions.
 
-The timing differences are small. In the whole sign-off runs the worst
-setup slack at SS in functional mode was +12.5 ps in the base (a9d55ee) and
-+11.9 ps in the ECO revision (80c9a50), on the same path from ``scan_en`` to
-the NoC FIFO's write enable. The hold slacks were the same in both, +29.6 ps
-at SS, +16.7 ps at TT and +11.5 ps at FF (run record *ECO stage on the
-routed base*). The wiring of the two revisions differs, so time each one with
+The timing differences are small. In the sign-off runs of release 1.0 the
+worst setup slack at SS in functional mode was +51.5 ps in the base and
++51.3 ps in the ECO revision. The hold slacks were the same in both,
++20.2 ps at SS, +15.5 ps at TT and +8.9 ps at FF (run record *Release
+1.0*). The wiring of the two revisions differs, so time each one with
 its own timing models, netlist, SPEF and SDC.

@@ -26,3 +26,4 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 021-rows-cut-margin-25,2026-12-21,before a6908f7,route,0.0338,0.0,0.0518,0.0111,5,0,93609,13663.5,"as 020 with the macro hold margin back at 25 ps: 93609 cells and 369 ps insertion; not kept"
 022-soft-channels,2026-12-21,a6908f7,route,0.0440,0.0,0.1290,0.0101,3,0,83250,12783.2,"channels keep their rows under soft blockages, macro hold margin 25 ps, west M7 straps 0.64 um: insertion 300.6 ps, 3 edges over with free tracks; the layout of 2827922; see 010-closure.rst"
 023-closure-signoff,2026-12-21,2827922,signoff,0.0515,0.0,0.1907,0.0089,3,0,83250,12783.2,"make signoff from a clean checkout, both revisions in one call, 3 h 34 min: base SIGNOFF PASS (28 checks), ECO SIGNOFF PASS (29 checks, 38 added, 2 moved, setup +51.3 ps); own checks, frozen check and both ECO equivalence steps pass; IR 0.79% and 2.00%; see 011-closure-signoff.rst"
+024-release,2026-12-21,cfec6f9,signoff,0.0515,0.0,0.1907,0.0089,3,0,83250,12783.2,"release 1.0: make signoff --release from a clean checkout, both revisions in one call, 3 h 29 min: base SIGNOFF PASS (29 checks, record 18 of 18 within 2% of 2827922), ECO SIGNOFF PASS (30 checks, 83288 cells, setup +51.3 ps); own checks, frozen check and both ECO equivalence steps pass; make handoff in the same checkout; final DEF files as at 2827922; see 012-release.rst"

@@ -11,9 +11,9 @@ clock and 1.0 GHz on its NoC clock, with `LANES` = 4.
 
 ![Floorplan of the routed block](runs/melksham_attn.png)
 
-The picture shows the routed block of 2827922 with its wires left out
-(`make picture`, which also draws the signal routes in
-runs/melksham_attn_routed.png). The K banks stand along the north edge and
+The picture shows the routed block of 2827922, whose layout release 1.0
+repeats exactly, with its wires left out (`make picture`, which also draws
+the signal routes in runs/melksham_attn_routed.png). The K banks stand along the north edge and
 the V banks along the south edge, each pair facing across the channel that
 holds its pins. The query buffers are placed on the west edge, the NoC FIFO
 in the north-west corner and the pooled-key macro on the east edge, and the
@@ -23,52 +23,81 @@ block pins are drawn just outside the die, with the tensor-core streams on
 the west edge, the NoC pins at the north-west corner and the scan pins at the
 south-west corner.
 
-**Status: both revisions signed off at 2827922.** One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of 2827922 rebuilt both
-revisions and ended SIGNOFF PASS for `melksham_attn` (28 checks) and for
-`melksham_attn_eco` (29 checks), with the project's own checks
-passing (runs/011-closure-signoff.rst). The closure work before it is in
-runs/010-closure.rst. Release 1.0 is not named yet: its run with
-`--release` and `make handoff` from a clean checkout of the release commit
-has not been made. Open items are listed below.
+**Release 1.0 is commit cfec6f9.** From a clean checkout of cfec6f9, one
+`make signoff SIGNOFF_ARGS=--release` rebuilt both revisions and ended
+SIGNOFF PASS under the release bars for `melksham_attn` (29 checks, its
+figures within 2% of those recorded in `runs/signoff.csv`) and for
+`melksham_attn_eco` (30 checks), with every own check of the project
+passing. `make handoff` then wrote both revisions' views in the same
+checkout (runs/012-release.rst).
+
+## Release 1.0
+
+The release holds two revisions of the block, each with its hand-off views.
+
+| Revision | Sign-off name | RTL | Layout |
+|---|---|---|---|
+| base | `melksham_attn` | frozen RTL (`rtl/`, frozen at ae217bb) | full flow from synthesis to GDS |
+| ECO | `melksham_attn_eco` | frozen RTL with `eco/rtl.patch` | ECO stage on the routed base database |
+
+Each revision's views are its GDS and LEF abstract, timing models at SS,
+TT and FF, the logical and the physical netlist, the SPEF, standalone SDC
+for the func and shift modes, the pin order, the scan chains and a manifest
+with the checksum of every file, the commit and the sign-off verdict that
+judged the database. The ECO revision adds its list of changed cells and
+nets, the ECO scripts and the RTL patch. The views are described in
+[doc/integration.rst](doc/integration.rst), section "Hand-off views". They
+are built, not committed. To build them:
+
+    git checkout cfec6f9
+    make signoff SIGNOFF_ARGS=--release   # both revisions and both whole sign-off runs
+    make handoff                          # views in build/handoff/melksham_attn and build/handoff/melksham_attn_eco
+
+The sign-off run took 3 hours 29 minutes here, and `make handoff` about
+3 minutes more. `make handoff` alone also builds both layouts and their
+views, but its manifests then read "not judged", and such views are not
+signed off. The commits after cfec6f9 change only the run records, the
+documents and the ECO equivalence self-test (`make eco-equivalence-fails`).
 
 ## Targets and results
 
-Figures come from the whole run at 2827922 (`runs/signoff.csv`, RTL frozen
-at ae217bb, outline fixed at c1b50ab) unless the row names another run.
+Figures come from the release run at cfec6f9 (runs/012-release.rst, RTL
+frozen at ae217bb, outline fixed at c1b50ab) unless the row names another
+run. The layouts of that run are the same as those of the whole run at
+2827922 (`runs/signoff.csv`), with the same DEF checksums.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | whole run at 2827922 (bench `+test=workload`) |
-| Bench runs, bit-exact | all, 12 runs at most | 12 of 12 pass | whole run at 2827922 |
-| Line and branch coverage | 90% each | 100% and 99.9% (one FIFO-flush branch) | whole run at 2827922 |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | whole run at 2827922; the three survivors are argued equivalent in `tests/README.rst` |
-| Cells, synthesis and placed | near 50,000 (estimate) | 59,484 and 67,026 (83,250 with tree and repair) | whole run at 2827922; `make cell-classes` (lane choice: runs/000-lane-count.rst) |
-| Starting utilization | 52% | 52.0% (55.3% routed) | floorplan check and whole run at 2827922 |
-| Die | about 4:3, goal 109,982 to 109,984 um2 | 382.482 x 287.550 um (109,983 um2) | whole run at 2827922 |
-| SLVT share | at most 25% | 5.9% routed | `make check-slvt` at 2827922 |
-| Setup, every corner | 0 or more | +51.5 ps worst (func, SS); shift +850.7 ps | whole run at 2827922 |
-| Hold, every corner | 0 or more | +20.2 ps SS, +15.5 ps TT, +8.9 ps FF | whole run at 2827922 |
-| Slew, capacitance, fanout | within limits | 0 pins over; worst slew 0.295 ns against 0.32 | whole run at 2827922 |
-| Clock skew, latency, slew | sign-off's bars | 48.2 ps skew, 301.7 ps latency (SS), 26.3 ps clock slew, pass | whole run at 2827922 |
-| Macro clocks against their registers | balanced | -12.0 to +7.6 ps at FF, -40.1 to -1.6 ps at SS | `make clock-figures` at 2827922 |
-| Router markers | 0 | 0 | whole run at 2827922 |
-| Selector compare-and-insert reserve | 10% (117.6 ps) | 231.3 ps | `make check-topk` at 2827922 |
-| IR drop per rail | at most 3% | VDD 0.79%, VSS 2.00% (14.0 mV) | whole run at 2827922 (macro power from the limits, so an estimate) |
-| IR drop with the chip's M8 straps moved | at most 3% | 2.85% worst (VDD row 50 um below the north edge) | `make ir-offsets` on the layout of 2827922 (runs/010-closure.rst) |
-| Power | none | 159.9 mW on the workload's activity | whole run at 2827922 |
-| DRC (kit deck, stock rules aside) | no marker | pass | whole run at 2827922 |
-| LVS by metal tracing | no open or short | pass | whole run at 2827922 |
-| Equivalence with synthesis and RTL | proved | pass | whole run at 2827922; `make equivalence` in CI |
-| Clock-domain crossings | every crossing declared | pass | whole run at 2827922 |
-| Scan shift, 20 chains | every chain | 20 of 20 on the routed netlists of both revisions | `make scan-shift-final` and `make scan-shift-eco` in the whole run at 2827922 |
-| No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` in the whole run at 2827922 |
-| Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` at 2827922, CI |
-| ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 29 checks; setup +51.3 ps (SS), hold +8.9 ps (FF), IR 0.79% and 2.00% | ECO whole run at 2827922 (`runs/signoff.csv`, rows `melksham_attn_eco`) |
-| ECO cells added and moved | at most 150 and 400 | 38 and 2 | ECO stage in the whole run at 2827922 |
-| ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | no change | ECO whole run at 2827922 |
-| ECO revision, frozen macros and supply grid | no change, no register added | 20 macros, VDD and VSS wiring with its vias, 16,096 registers and 2,124 clock gates as in the base | `make check-frozen` in the whole run at 2827922 |
-| ECO revision, equivalence with its RTL | proved | ECO layout against ECO synthesis in 32 s, ECO synthesis against ECO RTL in 21 s | `make eco-equivalence` in the whole run at 2827922 |
+| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | release run at cfec6f9 (bench `+test=workload`) |
+| Bench runs, bit-exact | all, 12 runs at most | 12 of 12 pass | release run at cfec6f9 |
+| Line and branch coverage | 90% each | 100% and 99.9% (one FIFO-flush branch) | release run at cfec6f9 |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | release run at cfec6f9; the three survivors are argued equivalent in `tests/README.rst` |
+| Cells, synthesis and placed | near 50,000 (estimate) | 59,484 and 67,026 (83,250 with tree and repair) | release run at cfec6f9; `make cell-classes` (lane choice: runs/000-lane-count.rst) |
+| Starting utilization | 52% | 52.0% (55.3% routed) | floorplan check and release run at cfec6f9 |
+| Die | about 4:3, goal 109,982 to 109,984 um2 | 382.482 x 287.550 um (109,983 um2) | release run at cfec6f9 |
+| SLVT share | at most 25% | 5.9% routed | `make check-slvt` in the release run at cfec6f9 |
+| Setup, every corner | 0 or more | +51.5 ps worst (func, SS); shift +850.7 ps | release run at cfec6f9 |
+| Hold, every corner | 0 or more | +20.2 ps SS, +15.5 ps TT, +8.9 ps FF | release run at cfec6f9 |
+| Slew, capacitance, fanout | within limits | 0 pins over; worst slew 0.295 ns against 0.32 | release run at cfec6f9 |
+| Clock skew, latency, slew | sign-off's bars | 48.2 ps skew, 301.7 ps latency (SS), 26.3 ps clock slew, pass | release run at cfec6f9 |
+| Macro clocks against their registers | balanced | -12.0 to +7.6 ps at FF, -40.1 to -1.6 ps at SS | `make clock-figures` in the release run at cfec6f9 |
+| Router markers | 0 | 0 | release run at cfec6f9 |
+| Selector compare-and-insert reserve | 10% (117.6 ps) | 231.3 ps | `make check-topk` in the release run at cfec6f9 |
+| IR drop per rail | at most 3% | VDD 0.79%, VSS 2.00% (14.0 mV) | release run at cfec6f9 (macro power from the limits, so an estimate) |
+| IR drop with the chip's M8 straps moved | at most 3% | 2.85% worst (VDD row 50 um below the north edge) | `make ir-offsets` on the layout of 2827922, the same as the release layout (runs/010-closure.rst) |
+| Power | none | 159.9 mW on the workload's activity | release run at cfec6f9 |
+| DRC (kit deck, stock rules aside) | no marker | pass | release run at cfec6f9 |
+| LVS by metal tracing | no open or short | pass | release run at cfec6f9 |
+| Equivalence with synthesis and RTL | proved | pass | release run at cfec6f9; `make equivalence` in CI |
+| Clock-domain crossings | every crossing declared | pass | release run at cfec6f9 |
+| Scan shift, 20 chains | every chain | 20 of 20 on the routed netlists of both revisions | `make scan-shift-final` and `make scan-shift-eco` in the release run at cfec6f9 |
+| No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` in the release run at cfec6f9 |
+| Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` in the release run at cfec6f9, CI |
+| ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 29 checks; setup +51.3 ps (SS), hold +8.9 ps (FF), IR 0.79% and 2.00% | ECO sign-off run in the release run at cfec6f9 |
+| ECO cells added and moved | at most 150 and 400 | 38 and 2 | ECO stage in the release run at cfec6f9 |
+| ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | no change | ECO sign-off run in the release run at cfec6f9 |
+| ECO revision, frozen macros and supply grid | no change, no register added | 20 macros, VDD and VSS wiring with its vias, 16,096 registers and 2,124 clock gates as in the base | `make check-frozen` in the release run at cfec6f9 |
+| ECO revision, equivalence with its RTL | proved | ECO layout against ECO synthesis in 32 s, ECO synthesis against ECO RTL in 20 s | `make eco-equivalence` in the release run at cfec6f9 |
 | ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL; all 12 fail on the base RTL, as they must (tests/README.rst) | `make eco-bench` in CI |
 
 ## Closed since a9d55ee
@@ -89,14 +118,11 @@ at ae217bb, outline fixed at c1b50ab) unless the row names another run.
   (doc/integration.rst, section "Hand-off views"). It ran in the clean
   checkout of 2827922 after the whole run, and both manifests find the
   judged GDS and DEF handed off.
+- Release 1.0: the release run of both revisions and `make handoff` passed
+  from a clean checkout of cfec6f9 (runs/012-release.rst).
 
 ## Open items
 
-- Release 1.0: `make signoff` with `--release` and `make handoff` from a
-  clean checkout of the release commit have not been run. A release run
-  compares its figures with `runs/signoff.csv`, so it needs the record of
-  2827922 to be committed first, and each whole run of both revisions takes
-  about three hours here.
 - Global routing leaves 3 gcell edges one track over the adjusted capacity,
   two at the K4/K5 channel's east wall and one in the centre band, each with
   real tracks free. Detailed routing ends with no marker.
@@ -106,16 +132,24 @@ at ae217bb, outline fixed at c1b50ab) unless the row names another run.
   macros' clocks lie up to 40 ps before their registers' mean.
 - The design is larger than the planned 50,000 cells at every lane count
   (runs/000-lane-count.rst), so 4 lanes was chosen as the nearest.
-- Testbench weaknesses: scan capture is not simulated. Three control
+- Testbench weaknesses: scan capture is not simulated. A capture cycle is
+  a functional cycle with `scan_en` low, the case that the equivalence
+  proofs hold `scan_en` at, but no pattern has been shifted in, captured
+  and shifted out in simulation. Three control
   mutants survive, argued equivalent in `tests/README.rst` (a bank-7
   write enable below 896 tokens, a query reload after head 7, a
   leading-zero constant of the FP32 adder), and one branch of the FIFO
   flush handshake is unreachable with legal stimulus.
 - The equivalence checker proves the ECO layout only through the ECO
   synthesis (`make eco-equivalence`). Run directly against the ECO RTL, it
-  gives no answer (runs/009-eco.rst). On a copy of the ECO netlist with one
-  capture gate changed it gives no answer either, rather than a trace, so
-  `make eco-equivalence-fails` shows only that such a copy is not proved.
+  gives no answer (runs/009-eco.rst). `make eco-equivalence-fails` shows
+  that the layout step refutes, with a trace, a copy of the ECO netlist
+  whose `tc_in_ready` output buffer is an inverter. A copy with one ECO
+  capture gate changed from AND to OR is not proved either, but it ends
+  undecided, not refuted: the gate loads a gather register that no reset
+  sets, and the copy differs only when that register powers up at 1 and a
+  whole group has passed, thousands of cycles deep. None of six other
+  single-gate changes to the ECO logic was refuted either.
 - The hand-off's timing models are written in func mode only, leave out
   exceptions with `-through` or `-to`, and time the macros with their
   typical views at every corner (doc/integration.rst, section "Timing
@@ -170,6 +204,7 @@ Other targets:
     make eco-signoff              # ECO revision's whole sign-off run
     make check-frozen             # ECO layout's macros, supply grid and registers against the base
     make eco-equivalence          # ECO layout against the ECO synthesis, and that against the ECO RTL
+    make eco-equivalence-fails    # the ECO layout step on two changed copies of the ECO netlist
     make handoff                  # both revisions' hand-off views with their manifests, in build/handoff
     make cell-classes             # cells of each layout stage by class
     make ir-offsets               # sign-off's IR check with the chip's M8 straps moved, about an hour
