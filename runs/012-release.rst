@@ -135,10 +135,9 @@ a register relation fails instead.
 
 Named resets do not change that. Both resets pass through two-flop
 synchronizers, and a reset held for 24 ticks is the shortest that sets
-every register the reset reaches (5,157 of the golden's). With
-``reset: {core_rst_n: 0, noc_rst_n: 0}`` and ``reset_cycles: 24``, in mode
-replace or mode reset, the real proof still passed in 22 s, but the OR copy ran out of its search budget
-after about 860 s. Its report then named the differing register and the
+every register the reset reaches (5,157 of the ECO synthesis). With both
+resets named in the job and held for 24 ticks, the real proof still passed
+in 22 s, but the OR copy ran out of its search budget after about 860 s. Its report then named the differing register and the
 changed gate, but without a verdict.
 
 ================================== ============================ ======= ========
