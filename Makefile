@@ -25,7 +25,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: ir-offsets cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
+.PHONY: ir-offsets parasitics-correlation repair-causes cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
 .PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early equivalence check-floorplan check-floorplan-fails clean FORCE
 
 all: place
@@ -99,7 +99,7 @@ cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 
-$(BUILD)/cts.sums: $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/cts.sums: $(BUILD)/place.odb flow/cts.tcl flow/restitch.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
 	$(input_sums)
 $(BUILD)/cts.odb: $(BUILD)/cts.sums
 	$(call layout_stage,cts)
@@ -109,7 +109,7 @@ $(BUILD)/global_route.sums: $(BUILD)/cts.odb flow/global_route.tcl flow/reports.
 $(BUILD)/global_route.odb: $(BUILD)/global_route.sums
 	$(call layout_stage,global_route)
 
-$(BUILD)/route.sums: $(BUILD)/global_route.odb flow/route.tcl flow/reports.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_COMMON) FORCE
+$(BUILD)/route.sums: $(BUILD)/global_route.odb flow/route.tcl flow/extract.tcl flow/reports.tcl $(ROUTE_REPAIR_HOOK) $(ECO_EDIT_HOOK) $(FLOW_COMMON) FORCE
 	$(input_sums)
 $(BUILD)/route.odb: $(BUILD)/route.sums
 	$(call layout_stage,route)
@@ -117,6 +117,11 @@ $(BUILD)/route.odb: $(BUILD)/route.sums
 # Final database, GDS and hand-off views
 FINAL := $(BUILD)/final
 KLAYOUT ?= klayout
+
+# Sign-off's extractor, OpenROAD's own, gives the final parasitics, because the router's extraction reads
+# long unbroken clock trunks up to 13 ps faster (runs/013-recovery.rst)
+EXTRACT = taskset -c $(PLACE_CPUS) openroad -no_splash -no_init -threads 1 -exit
+export EXTRACT_COMMAND := $(EXTRACT)
 MODEL_CORNERS := slow typical fast
 CELL_GDS = $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -124,7 +129,7 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL,$
 
 final: $(FINAL)/final.gds
 
-$(BUILD)/final.sums: $(BUILD)/route.odb flow/final.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+$(BUILD)/final.sums: $(BUILD)/route.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
 	$(input_sums)
 
 # Write the final database, the hand-off views and the GDS of the routed design in build folder $(1).
@@ -134,6 +139,10 @@ define final_views
 	@echo "layout: final ($(1))"
 	BUILD_DIR=$(1) $(LAYOUT) flow/final.tcl > $(1)/logs/final.log 2>&1 || (tail -20 $(1)/logs/final.log; exit 1)
 	@grep -h "^final:" $(1)/logs/final.log
+	EXTRACT_DEF=$(1)/final/final.def EXTRACT_SPEF=$(1)/final/$(DESIGN).spef BUILD_DIR=$(1) $(EXTRACT) flow/extract.tcl > $(1)/logs/extract.log 2>&1 || (tail -20 $(1)/logs/extract.log; exit 1)
+	@grep -h "^extract:" $(1)/logs/extract.log
+	BUILD_DIR=$(1) $(LAYOUT) flow/final_report.tcl > $(1)/logs/final_report.log 2>&1 || (tail -20 $(1)/logs/final_report.log; exit 1)
+	@grep -h "^final:" $(1)/logs/final_report.log
 	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$file > $(1)/final/views/$$(basename $$file); done
 	for corner in $(MODEL_CORNERS); do \
 	  MODEL_CORNER=$$corner BUILD_DIR=$(1) $(LAYOUT) flow/timing_model.tcl > $(1)/logs/timing_model_$$corner.log 2>&1 || { tail -20 $(1)/logs/timing_model_$$corner.log; exit 1; }; \
@@ -179,7 +188,7 @@ eco-signoff: $(ECO_BUILD)/final/final.gds
 	exit $$status
 
 scan-shift-eco: $(ECO_BUILD)/final/final.gds
-	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains.txt $(ECO_BUILD)/final/$(DESIGN).v
+	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains_cts.txt $(ECO_BUILD)/final/$(DESIGN).v
 
 # IR feed points in the sign-off file against those that the grid's DEF gives now; the bump model must differ
 check-sources: $(BUILD)/power.odb
@@ -205,23 +214,23 @@ ir-offsets: $(FINAL)/final.gds
 	  $(foreach shift,$(IR_SHIFTS),--shift=$(shift))
 
 # Clock insertion delay and skew of registers and macros, per clock and corner
-clock-figures: $(BUILD)/route.odb
+clock-figures: $(FINAL)/final.gds
 	$(LAYOUT) scripts/clock_figures.tcl > $(LOGS)/clock_figures.log 2>&1 || (tail -20 $(LOGS)/clock_figures.log; exit 1)
 	@grep "^clock:" $(LOGS)/clock_figures.log
 
 # Reserve of the selector's compare and insert on the routed design, and its failure at a reserve no path meets
-check-topk: $(BUILD)/route.odb
+check-topk: $(FINAL)/final.gds
 	$(LAYOUT) scripts/check_topk_reserve.tcl > $(LOGS)/check_topk.log 2>&1 || (grep "^topk:" $(LOGS)/check_topk.log; exit 1)
 	@grep "^topk:" $(LOGS)/check_topk.log
 
-check-topk-fails: $(BUILD)/route.odb
+check-topk-fails: $(FINAL)/final.gds
 	if RESERVE_PCT=25 $(LAYOUT) scripts/check_topk_reserve.tcl > $(LOGS)/check_topk_fails.log 2>&1; then \
 	  echo "check-topk-fails: the check passed a reserve of 25%"; exit 1; fi
 	@grep "^topk:" $(LOGS)/check_topk_fails.log
 
 # Scan shift through every chain of the routed netlist
 scan-shift-final: $(FINAL)/final.gds
-	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains.txt $(FINAL)/$(DESIGN).v
+	SIM_NETLIST="$(SIM_NETLIST)" tests/scan/run_scan_shift.sh --chains $(BUILD)/scan_chains_cts.txt $(FINAL)/$(DESIGN).v
 
 # Cells of each stage by class, read from the DEFs of a finished run, which this target never rebuilds
 CELL_CLASS_STAGES := place cts global_route route
@@ -230,6 +239,31 @@ CELL_CLASS_DEFS := $(foreach stage,$(CELL_CLASS_STAGES),$(BUILD)/$(stage).def) $
 cell-classes: $(CELL_CLASS_DEFS)
 	python3 scripts/cell_classes.py --design $(DESIGN) --lef $(CELL_LEFS) --out $(BUILD)/cell_classes.txt \
 	  $(foreach stage,$(CELL_CLASS_STAGES),--stage $(stage)=$(BUILD)/$(stage).def) --stage final=$(FINAL)/final.def
+
+# The router's extraction of the final layout against sign-off's, net by net and in the timer
+parasitics-correlation: $(FINAL)/final.gds
+	taskset -c $(PLACE_CPUS) python3 scripts/parasitics_correlation.py --def $(FINAL)/final.def --db $(FINAL)/final.odb \
+	  --spef flow=$(FINAL)/router.spef --spef signoff=$(FINAL)/$(DESIGN).spef --work $(BUILD)/correlation --layout "$(LAYOUT)"
+
+# Hold and repair cells of the routed layout by cause, with sign-off's power of each instance where a
+# whole run has left one (POWER_TABLE); a finished run's databases are read and never rebuilt here
+POWER_TABLE ?= build/signoff/$(DESIGN)/power/instances.tsv
+CAUSES := $(BUILD)/repair_causes
+repair-causes:
+	@mkdir -p $(CAUSES)
+	CAUSES_PART=structure CAUSES_OUT=$(CAUSES) CAUSES_DB=$(FINAL)/final.odb $(LAYOUT) scripts/repair_causes.tcl > $(LOGS)/causes_structure.log 2>&1 || (tail -5 $(LOGS)/causes_structure.log; exit 1)
+	for stage in place cts global_route; do \
+	  CAUSES_PART=names CAUSES_OUT=$(CAUSES) CAUSES_DB=$(BUILD)/$$stage.odb $(LAYOUT) scripts/repair_causes.tcl > $(LOGS)/causes_names_$$stage.log 2>&1 || { tail -5 $(LOGS)/causes_names_$$stage.log; exit 1; }; \
+	done
+	for mode in func shift; do for corner in fast slow; do \
+	  CAUSES_PART=timing CAUSES_MODE=$$mode CAUSES_CORNER=$$corner CAUSES_OUT=$(CAUSES) CAUSES_DB=$(FINAL)/final.odb CAUSES_SPEF=$(FINAL)/$(DESIGN).spef \
+	    $(LAYOUT) scripts/repair_causes.tcl > $(LOGS)/causes_$${mode}_$$corner.log 2>&1 || { tail -5 $(LOGS)/causes_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	if [ -f $(POWER_TABLE) ]; then \
+	  python3 scripts/repair_causes.py --dir $(CAUSES) --power $(POWER_TABLE); \
+	else \
+	  python3 scripts/repair_causes.py --dir $(CAUSES) --no-power "no sign-off power table at $(POWER_TABLE)"; \
+	fi
 
 # The same count must fail on copies of the placed DEF with an unknown master, an unknown name or a wrong header
 cell-classes-fails: $(BUILD)/place.def
@@ -248,9 +282,9 @@ ci-flow: $(BUILD)/checks.sums
 $(BUILD)/checks.sums: $(BUILD)/stitch.odb flow/checks.tcl scripts/check_floorplan.tcl $(FLOW_COMMON) FORCE
 	$(input_sums)
 
-# Floorplan and scan targets of the placed design
-check-floorplan: $(BUILD)/place.odb
-	CHECK_STAGE=place $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || (grep "^check" $(LOGS)/check_floorplan.log; exit 1)
+# Floorplan and scan targets of the routed design, whose chains follow the clock tree
+check-floorplan: $(BUILD)/route.odb
+	CHECK_STAGE=route $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || (grep "^check" $(LOGS)/check_floorplan.log; exit 1)
 	@grep "^check" $(LOGS)/check_floorplan.log
 
 # The same check must fail on the stitched design with one K bank turned the wrong way
@@ -322,7 +356,7 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco.sums
 	  $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; exit 1)
 	@grep -h "^eco:\|^route:" $(ECO_BUILD)/logs/eco.log
 
-$(ECO_BUILD)/final.sums: $(ECO_BUILD)/route.odb flow/final.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+$(ECO_BUILD)/final.sums: $(ECO_BUILD)/route.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
 	$(input_sums)
 
 $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final.sums

@@ -66,30 +66,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
-# Give every clock gate that drives registers a buffer of its own, so that its group has a tree that the builder balances
-set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr registers }
-  }
-  if {!$registers} continue
-  set name [$inst getName]
-  insert_buffer -buffer_cell $clock_gate_buffer -net [$net getName] -buffer_name ${name}_gclk_buffer -net_name ${name}_gclk
-  incr gate_buffers
-}
-puts "cts: $gate_buffers clock gates got a buffer for their registers"
-
 # Build the trees of both clocks with bounded skew
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_inverters
-set kept 0
-foreach inst [$block getInsts] {
-  if {[string match *_gclk_buffer* [$inst getName]]} { incr kept }
-}
-puts "cts: $kept clock gate buffers stand in the tree"
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_inverters \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Find the leaf nets that buffers alone drive from each clock port, with their drivers' places
 set leaves {}
@@ -232,6 +211,9 @@ foreach pin $macro_clock_pins {
   puts [format "cts: %s clocked at %.1f ps, registers' mean %.1f ps" $name [pin_arrival [get_pins $name] slow $port] [dict get $means $port]]
 }
 puts "cts: $macro_buffers delay buffers for the macro clocks"
+
+# Order the scan chains along the tree
+source flow/restitch.tcl
 
 # Report the tree
 report_clock_skew

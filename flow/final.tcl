@@ -18,9 +18,9 @@ write_sdc $final_dir/$design.sdc
 
 # Write the abstract, after the DEF, from the routed shapes
 write_abstract_lef $final_dir/$design.lef
-
-# Extract and write the parasitics; the DEF was written first because extraction drops the router's patches
+# Write the router's own extraction beside the final parasitics, for the correlation between the two;
+# the DEF was written first because extraction drops the router's patches
 set_extraction_rules_file $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $final_dir/$design.spef
+write_spef $final_dir/router.spef
 puts "final: views written to $final_dir"

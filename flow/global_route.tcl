@@ -24,7 +24,7 @@ report_stage_timing global_route routed
 # Repair setup, slew and hold on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 unset_dont_use $hold_cells
 macro_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin

@@ -147,19 +147,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $trace
 puts "handoff: $chain_count chains hold $chained of $scan_flops scan flops"
 
-# Give the cuts the platform's via resistance in ohms, as sign-off's extraction does. setRC.tcl states it
-# in kilohms for the estimates, and sourcing it would leave the database with values a thousand times too low.
-set tech [[ord::get_db] getTech]
-set rc_file [open $platform_dir/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
-    [$tech findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
-  }
-}
-close $rc_file
-
-# Extract with the kit's one set of rules, which sign-off uses at every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $handoff_dir/$design.spef
+# Hand off the final parasitics, which sign-off's extractor wrote
+file copy -force $final_dir/$design.spef $handoff_dir/$design.spef
 puts "handoff: netlist, pins, scan chains and parasitics written to $handoff_dir"

@@ -83,24 +83,35 @@ set place_density 0.60
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
+# Repair on global and extracted routes keeps 35 ps (3% of the core period) of setup slack in hand
+set routed_setup_margin 35
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
-set clock_gate_buffer BUFx4_ASAP7_75t_L
+# Clusters of 40 sinks within 80 um, with each clock gate driving its own registers, took 0.6 mW off the
+# clock network against a buffer behind every gate and the default clusters (runs/013-recovery.rst)
+set clock_cluster_size 40
+set clock_cluster_diameter 80
 set macro_clock_driver BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_window 12
 set macro_clock_rounds 8
-# Sign-off's exact extraction read fast-corner hold about 9 ps below the flow's on the frozen layout
-set hold_margin 10
+# Sign-off's extraction read the 100 worst hold ends of the release layout within 2.3 ps of the flow's own
+# at FF and SS, so hold repair aims 5 ps past the SDC's 8 ps hold uncertainty
+set hold_margin 5
 
-# Sign-off's extraction read the macro clocks up to 27 ps later than the flow's at FF, most on the longest
-# trunks, so hold repair aims 25 ps further at the macros' inputs, on top of the SDC's 8 ps hold uncertainty
+# Sign-off's extraction keeps each straight wire as one resistor with its coupling at the far end, so it read
+# the macro clock pins up to 12.8 ps later than the flow's extraction and their write data up to 13.1 ps
+# shorter of hold at FF (runs/013-recovery.rst). Hold repair aims 15 ps further at the macros' inputs.
 set hold_uncertainty 8
-set macro_hold_extra 25
+set macro_hold_extra 15
+
+# The routed design is timed once more on sign-off's extraction, and ends under 5 ps of hold there get padded
+set signoff_hold_margin 5
+set signoff_hold_cell HB1xp67_ASAP7_75t_L
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing

@@ -28,15 +28,6 @@ proc clock_port {net} {
   return ""
 }
 
-# Order a chain's units up the west half of its stripe and down the east half
-proc u_order {units} {
-  set by_x [lsort -real -index 1 $units]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
-  concat $west $east
-}
-
 # Give a pin its own net if it has none
 proc pin_net {iterm name} {
   set net [$iterm getNet]

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed design
+# Floorplan and scan targets of a placed or routed design
 
 source flow/settings.tcl
 source flow/common.tcl

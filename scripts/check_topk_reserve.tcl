@@ -4,12 +4,11 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/reports.tcl
 
-# Load the routed design with its extracted parasitics
+# Load the routed design with the final parasitics
 set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_spef $build_dir/final/$design.spef
 
 # Take the reserve from the core period; RESERVE_PCT changes it for the self-test
 set reserve_pct 10.0

@@ -3,12 +3,11 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-# Read the routed design and extract its wires
+# Read the routed design with the final parasitics
 set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_spef $build_dir/final/$design.spef
 
 # Split each clock's sinks into registers and macros, and report both per corner
 set block [ord::get_db_block]

@@ -196,8 +196,8 @@ for line in (arguments.work / "scan_trace.txt").read_text().splitlines():
     else:
         fail(f"unread line in the scan trace: {line}")
 
-# Check them against the stitched order and the netlist
-stitched = [tuple(line.split()) for line in (arguments.base_build / "scan_chains.txt").read_text().splitlines() if line.strip()]
+# Check them against the order along the clock tree and the netlist
+stitched = [tuple(line.split()) for line in (arguments.base_build / "scan_chains_cts.txt").read_text().splitlines() if line.strip()]
 traced = [(str(chain), name) for chain, _, name, _, _ in flops]
 if traced != stitched:
     first = next((index for index, pair in enumerate(zip(traced, stitched)) if pair[0] != pair[1]), min(len(traced), len(stitched)))
