@@ -409,14 +409,15 @@ eco-layout-equivalence: $(ECO_BUILD)/final/final.gds $(ECO_BUILD)/synth/synth.v
 eco-synthesis-equivalence: $(ECO_BUILD)/synth/synth.v
 	$(call run_synthesis_equivalence,$(ECO_EQUIVALENCE)/synthesis,$(ECO_BUILD)/synth,$(ECO_RTL_FILES),ECO synthesis against ECO RTL)
 
-# The layout step must refute a copy of the ECO netlist with the tc_in_ready output buffer made an inverter, and
+# The layout step must refute a copy of the ECO netlist with the cell that drives tc_in_ready made an inverter, and
 # must not prove a copy whose first slot 6 capture gate is an OR. That gate loads u_gather.block_q[36], which no
 # reset sets, and the copy differs only when the register powers up at 1 and a whole group has passed, thousands of
 # cycles deep. Its proof therefore ends undecided rather than with a trace.
 eco-equivalence-fails: $(ECO_BUILD)/final/final.gds
 	@mkdir -p $(ECO_EQUIVALENCE)
-	sed -e 's/^ BUFx2_ASAP7_75t_L output8750 (/ INVx2_ASAP7_75t_L output8750 (/' $(ECO_BUILD)/final/$(DESIGN).v > $(ECO_EQUIVALENCE)/inverted_ready.v
-	@grep -A1 -F " INVx2_ASAP7_75t_L output8750 (" $(ECO_EQUIVALENCE)/inverted_ready.v | grep -F ".Y(tc_in_ready)"
+	perl -0pe 's/^ \S+ (\S+) \((\s*)\.A\(([^()]*)\),(\s*)\.Y\(tc_in_ready\)\);/ INVx2_ASAP7_75t_L $$1 ($$2.A($$3),$$4.Y(tc_in_ready));/m' \
+	  $(ECO_BUILD)/final/$(DESIGN).v > $(ECO_EQUIVALENCE)/inverted_ready.v
+	@grep -B1 -F ".Y(tc_in_ready)" $(ECO_EQUIVALENCE)/inverted_ready.v | grep -F " INVx2_ASAP7_75t_L "
 	@$(MAKE) --no-print-directory eco-layout-equivalence ECO_NETLIST=$(ECO_EQUIVALENCE)/inverted_ready.v ECO_LAYOUT_JOB=inverted_ready \
 	  > $(ECO_EQUIVALENCE)/inverted_ready.log 2>&1; grep "^equivalence:" $(ECO_EQUIVALENCE)/inverted_ready.log
 	@grep -q "^equivalence: .*: FAIL, not equivalent" $(ECO_EQUIVALENCE)/inverted_ready.log || \

@@ -51,6 +51,11 @@ proc signoff_extraction {label} {
   set ::env(EXTRACT_SPEF) $build_dir/route.spef
   exec sh -c "$::env(EXTRACT_COMMAND) flow/extract.tcl > $build_dir/logs/route_extract_$label.log 2>&1"
   read_spef $build_dir/route.spef
+
+  # Read the constraints again, because the port budgets count from the registers' mean arrival, which the SDC
+  # takes from the parasitics at hand when it is read, and sign-off reads its SDC after the SPEF
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
   report_stage_timing route $label
 }
 proc short_hold_ends {margin} {

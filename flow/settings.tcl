@@ -104,8 +104,9 @@ set macro_clock_rounds 8
 set hold_margin 5
 
 # Sign-off's extraction keeps each straight wire as one resistor with its coupling at the far end, so it read
-# the macro clock pins up to 12.8 ps later than the flow's extraction and their write data up to 13.1 ps
-# shorter of hold at FF (runs/013-recovery.rst). Hold repair aims 15 ps further at the macros' inputs.
+# the macro clock pins up to 12.8 ps later than the router's extraction on the 1.0 layout and up to 22.4 ps
+# on this one (runs/013-recovery.rst). Hold repair aims 15 ps further at the macros' inputs, which left five
+# of them under 5 ps on sign-off's extraction for the padding below.
 set hold_uncertainty 8
 set macro_hold_extra 15
 

@@ -12,11 +12,11 @@ set final_dir $build_dir/final
 set_thread_count $thread_count
 read_libraries
 read_db $final_dir/final.odb
+read_spef $final_dir/$design.spef
 set ::clock_tree_built 1
 read_sdc $final_dir/views/melksham_attn.func.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $final_dir/$design.spef
 
 # Write the view
 write_timing_model -corner $corner -library_name ${design}_$corner $final_dir/${design}_$corner.lib

@@ -10,6 +10,10 @@ load_stage route
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final/$design.spef
 
+# Read the constraints after the parasitics, as sign-off does, so that the port budgets count from extracted arrivals
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # Take the reserve from the core period; RESERVE_PCT changes it for the self-test
 set reserve_pct 10.0
 if {[info exists ::env(RESERVE_PCT)]} {

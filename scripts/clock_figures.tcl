@@ -9,6 +9,10 @@ load_stage route
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final/$design.spef
 
+# Read the constraints after the parasitics, as sign-off does, so that the port budgets count from extracted arrivals
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # Split each clock's sinks into registers and macros, and report both per corner
 set block [ord::get_db_block]
 set report [open $build_dir/clock_figures.txt w]
