@@ -11,6 +11,26 @@ connect either one in the same way. This document gives what you need to
 place, connect, time and test the block. The ports and their protocols are
 in the Melksham-ATTN interface document.
 
+Changes since release 1.0
+-------------------------
+
+The layout after release 1.0 recovers hold and repair cells and is timed on
+sign-off's extraction (run record *Recovery of hold and repair cells*). For
+chip integration:
+
+* The outline, the pins and their order, the macro places, the power grid
+  and its feed points are those of release 1.0, and the RTL and the ECO
+  patch are unchanged. The LEF abstract differs only in its obstructions.
+* The scan chains hold the same flops in the same chains, with the same
+  lengths, clocks and ends, but the order of the flops within each chain
+  is new. Take it from the ``scan_chains.txt`` of the new views, and build
+  no pattern from release 1.0's order.
+* The SPEF is now written by sign-off's extractor, and the timing models
+  are made from it. Release 1.0's SPEF came from the layout tool's own
+  extraction, which reads long macro clock trunks up to 22 ps faster.
+* The netlists differ: about 7,000 fewer hold buffers, no buffer behind the
+  clock gates, and a new clock tree.
+
 Hand-off views
 --------------
 
@@ -392,9 +412,9 @@ Limits of the views
   core_clk. In a session with one corner the budgets count from that
   register and can differ from sign-off's by the difference between its
   arrival and that corner's mean.
-* The SPEF was extracted by the layout tool with the kit's rules and
-  sign-off's via resistances. Sign-off extracts afresh, and its parasitics
-  can differ.
+* The SPEF is sign-off's extraction of the final layout, written by the
+  same extractor with the kit's rules and via resistances. In the hand-off
+  of release 1.0 it came from the layout tool's own extraction instead.
 * LVS of the physical netlist has not been run outside sign-off's tracing
   of the metal (section "Hand-off views").
 
@@ -405,9 +425,12 @@ Every register is a scan flip-flop. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` under the shared ``scan_en``, and every chain shifts on the
 rising edge of its clock. Chain 0 holds the noc_clk registers and chains 1
 to 19 the core_clk registers, cut in stripes from west to east and stitched
-by location after placement. The lengths below are those of
-``scan_chains.txt`` in the hand-off of release 1.0, the same in both
-revisions. The file delivered with the views is the reference.
+by location after placement. Once the clock tree is built, each chain is
+ordered again along the tree, so that consecutive flops share as much of
+their clock path as possible, which keeps hold buffers off the scan inputs.
+The lengths below are those of ``scan_chains.txt`` in the hand-off of
+release 1.0, the same in both revisions, and the reordering keeps them. The
+file delivered with the views is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +463,7 @@ the scan data. The kit's scan flip-flops pass the scan data through their
 inverting output, and inverters in the chain add to the count, so a chain
 returns its data inverted when its inversion count is odd. ``make handoff``
 traces the chains in the final database and refuses the views unless the
-order equals the stitched order.
+order equals the one that the layout wrote after the clock tree.
 
 Shift mode
 ~~~~~~~~~~

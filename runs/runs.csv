@@ -27,3 +27,12 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 022-soft-channels,2026-12-21,a6908f7,route,0.0440,0.0,0.1290,0.0101,3,0,83250,12783.2,"channels keep their rows under soft blockages, macro hold margin 25 ps, west M7 straps 0.64 um: insertion 300.6 ps, 3 edges over with free tracks; the layout of 2827922; see 010-closure.rst"
 023-closure-signoff,2026-12-21,2827922,signoff,0.0515,0.0,0.1907,0.0089,3,0,83250,12783.2,"make signoff from a clean checkout, both revisions in one call, 3 h 34 min: base SIGNOFF PASS (28 checks), ECO SIGNOFF PASS (29 checks, 38 added, 2 moved, setup +51.3 ps); own checks, frozen check and both ECO equivalence steps pass; IR 0.79% and 2.00%; see 011-closure-signoff.rst"
 024-release,2026-12-21,cfec6f9,signoff,0.0515,0.0,0.1907,0.0089,3,0,83250,12783.2,"release 1.0: make signoff --release from a clean checkout, both revisions in one call, 3 h 29 min: base SIGNOFF PASS (29 checks, record 18 of 18 within 2% of 2827922), ECO SIGNOFF PASS (30 checks, 83288 cells, setup +51.3 ps); own checks, frozen check and both ECO equivalence steps pass; make handoff in the same checkout; final DEF files as at 2827922; see 012-release.rst"
+025-no-hold-after-tree,2026-12-21,before 99f9448,route,0.0308,0.0,0.1060,0.0101,5,0,82692,12714.4,"release 1.0 flow with no hold repair after the tree: global routing added the same hold cells (10500); not kept; see 013-recovery.rst"
+026-chains-by-clock-net,2026-12-21,before 99f9448,route,0.0436,0.0,0.1307,0.0100,27,0,80447,12604.0,"scan chains reordered after the tree with each clock net's flops together: 7872 hold cells, scan-input cells 5552 to 2522; see 013-recovery.rst"
+027-margins-5-10,2026-12-21,before 99f9448,route,0.0929,0.0,0.1561,0.0070,16,0,78328,12452.4,"026 with hold margin 5 ps and 10 ps more at the macros: 5909 hold cells"
+028-arrival-windows,2026-12-21,before 99f9448,route,0.0479,0.0,0.1157,0.0057,13,0,78222,12448.9,"027 with clock groups sorted by arrival in windows of eight: 5850 hold cells; not kept"
+029-tree-order,2026-12-21,before 99f9448,route,0.0258,0.0,0.1270,0.0062,2,0,75930,12335.7,"027 with each chain walked depth first down the clock tree: 4004 hold cells, 420 of them at scan inputs; kept"
+030-power-recovery,2026-12-21,before 99f9448,route,0.0240,0.0,0.1269,0.0061,2,0,75930,12335.7,"029 with power recovery on global routes: no cell count changed; not kept"
+031-no-gate-buffers,2026-12-21,before 99f9448,route,0.0649,0.0,0.0879,0.0063,7,0,72884,12183.4,"029 without the buffer behind each clock gate: 4885 hold cells, clock network 0.26 mW less (estimate)"
+032-tree-clusters,2026-12-21,before 99f9448,route,0.0461,0.0,0.1237,0.0069,11,0,70574,11791.3,"031 with tree clusters of 40 sinks within 80 um: 3306 hold cells, 159.31 mW (estimate); kept"
+033-signoff-padding,2026-12-22,d8fec51,route,0.1118,0.0,0.1505,0.0069,7,0,70918,11885.6,"032 with margins 5 and 15 ps, 35 ps setup margin on global and extracted routes, and padding of the ends under 5 ps on sign-off's extraction (5 cells): 3583 hold cells; on sign-off's extraction setup +119.7 ps, hold +6.4 ps at FF; see 013-recovery.rst"

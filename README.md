@@ -11,8 +11,8 @@ clock and 1.0 GHz on its NoC clock, with `LANES` = 4.
 
 ![Floorplan of the routed block](runs/melksham_attn.png)
 
-The picture shows the routed block of 2827922, whose layout release 1.0
-repeats exactly, with its wires left out (`make picture`, which also draws
+The picture shows the routed block of fcf8ba9, the layout after release
+1.0, with its wires left out (`make picture`, which also draws
 the signal routes in runs/melksham_attn_routed.png). The K banks stand along the north edge and
 the V banks along the south edge, each pair facing across the channel that
 holds its pins. The query buffers are placed on the west edge, the NoC FIFO
@@ -30,6 +30,40 @@ figures within 2% of those recorded in `runs/signoff.csv`) and for
 `melksham_attn_eco` (30 checks), with every own check of the project
 passing. `make handoff` then wrote both revisions' views in the same
 checkout (runs/012-release.rst).
+
+## Since release 1.0
+
+The layout flow since release 1.0 recovers hold and repair cells at their
+causes and times the routed design on sign-off's own extraction
+(runs/013-recovery.rst). The RTL, outline, pins, pin order, macro places,
+power grid and ECO patch are those of release 1.0. The changes are:
+
+- Each scan chain is ordered again once the clock tree is built, walking
+  the tree depth first, so that consecutive flops share their clock path.
+  The chains keep their flops, lengths, clocks and ends.
+- Each clock gate drives its own registers, and the tree's clusters are
+  larger.
+- The flow runs sign-off's extractor on the routed DEF. The route stage
+  times the routes on it, with the SDC read after the SPEF as sign-off
+  reads it, and puts a delay cell ahead of every end under 5 ps of hold
+  there. The final SPEF, timing models and hand-off SPEF come from it.
+- Hold repair aims 5 ps past the hold uncertainty and 15 ps more at the
+  macro inputs, set from the measured extraction gap, and repair on global
+  and extracted routes keeps 35 ps of setup slack in hand.
+
+Release 1.1 has not been made yet. The targets for it, with the flow's
+figures at fcf8ba9 on sign-off's extraction and sign-off's power of the
+nearly identical layout of d8fec51 (`signoff run --only`), are:
+
+| Target | Limit | Release 1.0 | fcf8ba9 | Source |
+|---|---|---|---|---|
+| Hold buffers and delay cells | at most 5,300 | 10,632 | 3,584 | `make cell-classes` |
+| Routed cells, taps and fill apart | at most 77,000 | 83,250 | 70,919 | `make cell-classes` |
+| Power on the workload | at most 155 mW | 159.9 mW | 159.3 mW, not met | sign-off's power check at d8fec51 |
+| Setup, func at SS | at least +35 ps | +51.5 ps | +119.7 ps | route stage on sign-off's extraction |
+| Hold at FF and SS | 0 or more | +8.9 and +20.2 ps | +6.4 and +8.8 ps | route stage on sign-off's extraction |
+| ECO cells added and moved | at most 150 and 400 | 38 and 2 | 38 and 2 | ECO stage at fcf8ba9 |
+| Both revisions | SIGNOFF PASS | PASS | whole run under way | `make signoff SIGNOFF_ARGS=--record` |
 
 ## Release 1.0
 
@@ -59,7 +93,7 @@ views, but its manifests then read "not judged", and such views are not
 signed off. The commits after cfec6f9 change only the run records, the
 documents and the ECO equivalence self-test (`make eco-equivalence-fails`).
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from the release run at cfec6f9 (runs/012-release.rst, RTL
 frozen at ae217bb, outline fixed at c1b50ab) unless the row names another
@@ -100,6 +134,16 @@ run. The layouts of that run are the same as those of the whole run at
 | ECO revision, equivalence with its RTL | proved | ECO layout against ECO synthesis in 32 s, ECO synthesis against ECO RTL in 20 s | `make eco-equivalence` in the release run at cfec6f9 |
 | ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL; all 12 fail on the base RTL, as they must (tests/README.rst) | `make eco-bench` in CI |
 
+## Closed since release 1.0
+
+- Hold cells fell from 10,632 to 3,584 and routed cells from 83,250 to
+  70,919, with setup at SS from +51.5 to +119.7 ps on sign-off's
+  extraction (runs/013-recovery.rst).
+- The cause of the gap between the flow's extraction and sign-off's is
+  known: sign-off's extractor keeps each straight wire as one resistor and
+  hangs its coupling on the far node, which reads long unbroken macro clock
+  trunks slower. The flow's final timing now uses that same extractor.
+
 ## Closed since a9d55ee
 
 - The macros' clocks arrived up to 96 ps after their registers at SS. They
@@ -123,13 +167,23 @@ run. The layouts of that run are the same as those of the whole run at
 
 ## Open items
 
-- Global routing leaves 3 gcell edges one track over the adjusted capacity,
-  two at the K4/K5 channel's east wall and one in the centre band, each with
+- Power on the workload is 159.3 mW (sign-off at d8fec51) against the
+  target of 155 mW. Of it, 143.2 mW is the macros' (Liberty and the limits'
+  stated power), and the clock pins of the flops and clock gates that the
+  frozen RTL's enables leave running take about 6.8 mW of the 16.1 mW of
+  standard cells. Fewer hold cells, the leaner clock network and power
+  recovery by sizing took 0.6 mW in all (runs/013-recovery.rst).
+- The router's own extraction, which guides its repair on extracted
+  routes, reads macro clock pins up to 22.4 ps earlier than sign-off's on
+  the new layout, and 5 of the 100 worst hold ends more than 5 ps apart.
+  The margins and the padding on sign-off's extraction take it up, but the
+  aim of 5 ps for the router's extraction is not met.
+- Global routing leaves 3 gcell edges one track over the adjusted capacity
+  at its end, and the route stage starts from 7 tracks over, each edge with
   real tracks free. Detailed routing ends with no marker.
-- Sign-off's extraction reads long macro clock trunks up to 27 ps later
-  than the flow's at FF. The 25 ps hold margin at the macro inputs covers
-  it, but its cause in the extraction was not found. At SS the routed
-  macros' clocks lie up to 40 ps before their registers' mean.
+- At SS the routed macros' clocks lie -32.7 to +10.4 ps from their
+  registers' mean on sign-off's extraction, because the tree's estimate
+  prices the long trunks slower than they route.
 - The design is larger than the planned 50,000 cells at every lane count
   (runs/000-lane-count.rst), so 4 lanes was chosen as the nearest.
 - Testbench weaknesses: scan capture is not simulated. A capture cycle is
@@ -207,4 +261,6 @@ Other targets:
     make eco-equivalence-fails    # the ECO layout step on two changed copies of the ECO netlist
     make handoff                  # both revisions' hand-off views with their manifests, in build/handoff
     make cell-classes             # cells of each layout stage by class
+    make repair-causes            # hold and repair cells of the routed layout by cause
+    make parasitics-correlation   # the router's extraction against sign-off's, net by net and in the timer
     make ir-offsets               # sign-off's IR check with the chip's M8 straps moved, about an hour
