@@ -240,6 +240,48 @@ both revisions' views (not judged, since no whole run had been made), and
 its SDC check found the standalone SDC equal to the project constraints at
 every corner.
 
+Causes on the new layout
+------------------------
+
+``make repair-causes`` on the layout of fcf8ba9, with the power of the
+whole run below (the margins are now 5 ps and 20 ps at macro inputs):
+
+.. code-block:: text
+
+   class                         cells   share   area um2   power mW
+   macro wd_in                    1193   33.3%      74.82     0.0040
+   functional data (D)             797   22.2%      47.06     0.0271
+   port register (D)               577   16.1%      46.39     0.0010
+   output port                     337    9.4%      21.46     0.0004
+   scan input (SI)                 235    6.6%      13.98     0.0023
+   macro wdata_in                  235    6.6%      17.07     0.0049
+   other macro inputs and logic    210    5.9%      13.84     0.0023
+   total                          3584  100.0%     234.62     0.0420
+
+   where launch and capture clocks part        cells
+   other branch of the register tree            1382
+   across a macro trunk                          1620
+   launched from an input port                    582
+
+   need                                         cells
+   misses 0 ps without its chain                  911
+   misses only the 5 ps margin                    249
+   misses only the 20 ps margin at macros         830
+   over-repaired                                 1594
+
+The scan inputs are no longer a large class. The largest are now the
+macro write data across the macro trunks and the port registers, whose
+input budgets the specification fixes. Of the 1,594 over-repaired cells,
+1,071 came from the repair on global routes, 337 of them ahead of output
+ports, which sign-off's extraction finds with hold to spare. The global
+route stage reads the SDC before its estimate of the wires, so its port
+budgets count from arrivals without wires, as the route stage's did before
+fcf8ba9. A trial on fcf8ba9 that reads the SDC again after that estimate
+left no hold cell ahead of an output port, but 147 more at functional data
+inputs: 3,422 hold cells and 70,750 cells in all, setup +116.1 ps and hold
++5.7 ps at FF on sign-off's extraction. It is not in the layout of the
+whole run below.
+
 Power
 -----
 
@@ -250,24 +292,72 @@ that at their clock pins, at the activity that the frozen RTL's enables
 give, and the clock tree with the macros' clock drivers 6.6 mW. 155 mW would need the standard cells at 11.8 mW, 30%
 less. Three attempts were made at it:
 
-- fewer hold and repair cells (E): 0.2 mW, since hold cells draw 0.15 mW in all;
-- the clock network (G and H): 0.6 mW, with the gates driving their
-  registers and larger clusters;
-- power recovery by sizing on global routes (F): the cell count stayed as
-  it was. Run on the database alone with no setup margin, it rebuilt 326
-  cones of logic for 0.2 mW less at the tool's default activity.
+- Fewer hold and repair cells (E) saved 0.2 mW, since the hold cells drew
+  0.15 mW in all.
+- The leaner clock network (G and H), with the gates driving their
+  registers and larger clusters, saved 0.6 mW.
+- Power recovery by sizing on global routes (F) left the cell count as it
+  was. Run on the database alone with no setup margin, it rebuilt 326 cones
+  of logic for 0.2 mW less at the tool's default activity.
 
-The target is left open at the figure of the record run below. What limits
+The target is left open at the figure of the whole run below. What limits
 it is the macros' power and the clock pins of 2,043 ungated flops and 2,124
 clock gates, which the frozen RTL fixes.
+
+Whole run at fcf8ba9
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of fcf8ba9 with
+an empty build folder, from 00:56. It rebuilt both revisions, ran the own
+checks and the whole sign-off run of each revision, and wrote their
+figures to ``runs/signoff.csv``. The base layout's final DEF is the one of
+the flow run above (e7b4a14e927512b5).
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1935 s
+   PASS  slack        36 of 36 items passed, 2995 s
+   PASS  clocks       16 of 16 items passed, 4556 s
+   PASS  routing      5 of 5 items passed, 5138 s
+   figures: ... cell_area_um2=11886 ... power_mw=159.32 ... setup_slack_ns=0.11975 hold_slack_ns=0.005811 ...
+   SIGNOFF PASS melksham_attn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The console output is in ``signoff/fcf8ba9-record.txt``. The own checks
+passed: floorplan and scan targets on the routed design, feed points, SLVT
+9.5%, selector reserve 251.7 ps against 117.6 ps, scan shift 20 of 20 with
+every macro enable low, the four-state runs and the clock figures. The ECO
+stage added 38 cells and moved 2, its frozen check passed, and both
+equivalence steps proved (31 s and 21 s).
+
+.. code-block:: text
+
+   figure                         release 1.0     fcf8ba9
+   routed cells                       83,250       70,919
+   hold buffers and delay cells       10,632        3,584
+   setup and slew repair cells         8,912        8,347
+   cell area, um2                     12,783       11,886
+   wire length, um                 1,618,800    1,607,500
+   setup, func SS, ps                  +51.5       +119.8
+   hold SS / TT / FF, ps        +20.2 / +15.5 / +8.9    +9.2 / +10.3 / +5.8
+   clock skew, ps                       48.2         51.2
+   clock latency at SS, ps             301.7        285.0
+   clock slew, ps                       26.3         25.6
+   IR drop VDD / VSS                0.79% / 2.00%   0.79% / 2.01%
+   power, mW                           159.9        159.3
+
+The worst hold ends are the write data of g_kbank[7] at FF (+5.8 ps, where
+the route stage read +6.4 ps on the same extraction) and the hop from
+``scan_in[6]`` into its chain at SS (+9.2 ps).
 
 Not checked
 -----------
 
-- The power estimates of the fixes use the 1.0 layout's activity; the new
-  scan inputs and cells take propagated activity. Only the record run's
+- The power estimates of the fixes use the 1.0 layout's activity, and the
+  new scan inputs and cells take propagated activity. Only the whole run's
   figure is sign-off's.
-- The cause tables treat a pin's slack without its chain as its slack less
-  the chain's delay; a spot check of 60 pins agreed within 2 ps at flops and
-  up to 13 ps at macros, on the optimistic side.
+- The cause tables take a pin's slack without its chain as its slack less
+  the chain's delay. Taking the chain out of 60 sampled pins gave up to
+  2 ps more slack than that estimate at flops and up to 13 ps more at
+  macros, in a check that also dropped the parasitics of the nets it
+  removed and so reads high itself.
 - The tree's estimate of the macro trunks was measured but not changed.

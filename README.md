@@ -51,19 +51,22 @@ power grid and ECO patch are those of release 1.0. The changes are:
   macro inputs, set from the measured extraction gap, and repair on global
   and extracted routes keeps 35 ps of setup slack in hand.
 
-Release 1.1 has not been made yet. The targets for it, with the flow's
-figures at fcf8ba9 on sign-off's extraction and sign-off's power of the
-nearly identical layout of d8fec51 (`signoff run --only`), are:
+Release 1.1 has not been made yet. One `make signoff SIGNOFF_ARGS=--record`
+ran from a clean checkout of fcf8ba9 and recorded its figures in
+`runs/signoff.csv` (runs/013-recovery.rst, section "Whole run at
+fcf8ba9"). Against the targets for release 1.1:
 
 | Target | Limit | Release 1.0 | fcf8ba9 | Source |
 |---|---|---|---|---|
-| Hold buffers and delay cells | at most 5,300 | 10,632 | 3,584 | `make cell-classes` |
-| Routed cells, taps and fill apart | at most 77,000 | 83,250 | 70,919 | `make cell-classes` |
-| Power on the workload | at most 155 mW | 159.9 mW | 159.3 mW, not met | sign-off's power check at d8fec51 |
-| Setup, func at SS | at least +35 ps | +51.5 ps | +119.7 ps | route stage on sign-off's extraction |
-| Hold at FF and SS | 0 or more | +8.9 and +20.2 ps | +6.4 and +8.8 ps | route stage on sign-off's extraction |
-| ECO cells added and moved | at most 150 and 400 | 38 and 2 | 38 and 2 | ECO stage at fcf8ba9 |
-| Both revisions | SIGNOFF PASS | PASS | whole run under way | `make signoff SIGNOFF_ARGS=--record` |
+| Hold buffers and delay cells | at most 5,300 | 10,632 | 3,584 | `make cell-classes` on the run's layout |
+| Routed cells, taps and fill apart | at most 77,000 | 83,250 | 70,919 | `make cell-classes` on the run's layout |
+| Power on the workload | at most 155 mW | 159.9 mW | 159.3 mW, not met | sign-off run at fcf8ba9 |
+| Setup, func at SS | at least +35 ps | +51.5 ps | +119.8 ps | sign-off run at fcf8ba9 |
+| Hold at SS, TT and FF | 0 or more | +20.2, +15.5, +8.9 ps | +9.2, +10.3, +5.8 ps | sign-off run at fcf8ba9 |
+| IR drop per rail | at most 3% | 0.79%, 2.00% | 0.79%, 2.01% | sign-off run at fcf8ba9 |
+| ECO cells added and moved | at most 150 and 400 | 38 and 2 | 38 and 2 | ECO stage in the run at fcf8ba9 |
+| Base revision | SIGNOFF PASS | PASS | PASS, 28 checks | sign-off run at fcf8ba9 |
+| ECO revision | SIGNOFF PASS | PASS | run under way | sign-off run at fcf8ba9 |
 
 ## Release 1.0
 
@@ -137,8 +140,8 @@ run. The layouts of that run are the same as those of the whole run at
 ## Closed since release 1.0
 
 - Hold cells fell from 10,632 to 3,584 and routed cells from 83,250 to
-  70,919, with setup at SS from +51.5 to +119.7 ps on sign-off's
-  extraction (runs/013-recovery.rst).
+  70,919, with setup at SS from +51.5 to +119.8 ps, in the whole run at
+  fcf8ba9 (runs/013-recovery.rst).
 - The cause of the gap between the flow's extraction and sign-off's is
   known: sign-off's extractor keeps each straight wire as one resistor and
   hangs its coupling on the far node, which reads long unbroken macro clock
@@ -167,7 +170,7 @@ run. The layouts of that run are the same as those of the whole run at
 
 ## Open items
 
-- Power on the workload is 159.3 mW (sign-off at d8fec51) against the
+- Power on the workload is 159.3 mW (sign-off run at fcf8ba9) against the
   target of 155 mW. Of it, 143.2 mW is the macros' (Liberty and the limits'
   stated power), and the clock pins of the flops and clock gates that the
   frozen RTL's enables leave running take about 6.8 mW of the 16.1 mW of
