@@ -314,7 +314,8 @@ Test and power
 Every register is a scan flip-flop (``SDFH*``, inverting output). Chains
 hold one clock each: chain 0 the noc_clk registers, chains 1 to 19 the
 core_clk registers, about 1,000 registers at most each, stitched by
-location after placement. Clock gates are integrated cells (``ICGx*``)
+location after placement and ordered along the clock tree once it is
+built. Clock gates are integrated cells (``ICGx*``)
 inferred on every register group with an enable, and their test enable
 is ``scan_en``.
 
