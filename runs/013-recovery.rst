@@ -308,10 +308,11 @@ Whole run at fcf8ba9
 --------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of fcf8ba9 with
-an empty build folder, from 00:56. It rebuilt both revisions, ran the own
-checks and the whole sign-off run of each revision, and wrote their
-figures to ``runs/signoff.csv``. The base layout's final DEF is the one of
-the flow run above (e7b4a14e927512b5).
+an empty build folder, from 00:56 to 04:10, 3 hours and 14 minutes. It
+rebuilt both revisions, ran the own checks and the whole sign-off run of
+each revision, and wrote their figures to ``runs/signoff.csv``. Both
+revisions signed off. The base layout's final DEF is the one of the flow
+run above (e7b4a14e927512b5), and the ECO layout's is ce7385c3db51185a.
 
 .. code-block:: text
 
@@ -322,7 +323,19 @@ the flow run above (e7b4a14e927512b5).
    figures: ... cell_area_um2=11886 ... power_mw=159.32 ... setup_slack_ns=0.11975 hold_slack_ns=0.005811 ...
    SIGNOFF PASS melksham_attn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The console output is in ``signoff/fcf8ba9-record.txt``. The own checks
+The ECO revision's run:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 484 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... cell_area_um2=11889 ... power_mw=159.34 ... setup_slack_ns=0.11975 hold_slack_ns=0.005811 ...
+   SIGNOFF PASS melksham_attn_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its hold is +9.2, +10.6 and +5.8 ps at SS, TT and FF, its IR drop 0.79%
+and 2.01%, and its goals give 38 cells added and 2 moved. The console
+outputs are in ``signoff/fcf8ba9-record.txt`` and
+``signoff/fcf8ba9-record-eco.txt``. The own checks
 passed: floorplan and scan targets on the routed design, feed points, SLVT
 9.5%, selector reserve 251.7 ps against 117.6 ps, scan shift 20 of 20 with
 every macro enable low, the four-state runs and the clock figures. The ECO

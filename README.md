@@ -66,7 +66,7 @@ fcf8ba9"). Against the targets for release 1.1:
 | IR drop per rail | at most 3% | 0.79%, 2.00% | 0.79%, 2.01% | sign-off run at fcf8ba9 |
 | ECO cells added and moved | at most 150 and 400 | 38 and 2 | 38 and 2 | ECO stage in the run at fcf8ba9 |
 | Base revision | SIGNOFF PASS | PASS | PASS, 28 checks | sign-off run at fcf8ba9 |
-| ECO revision | SIGNOFF PASS | PASS | run under way | sign-off run at fcf8ba9 |
+| ECO revision | SIGNOFF PASS | PASS | PASS, 29 checks (159.3 mW, setup +119.8 ps, hold +5.8 ps) | sign-off run at fcf8ba9 |
 
 ## Release 1.0
 
