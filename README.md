@@ -172,10 +172,16 @@ run. The layouts of that run are the same as those of the whole run at
 
 - Power on the workload is 159.3 mW (sign-off run at fcf8ba9) against the
   target of 155 mW. Of it, 143.2 mW is the macros' (Liberty and the limits'
-  stated power), and the clock pins of the flops and clock gates that the
-  frozen RTL's enables leave running take about 6.8 mW of the 16.1 mW of
-  standard cells. Fewer hold cells, the leaner clock network and power
-  recovery by sizing took 0.6 mW in all (runs/013-recovery.rst).
+  stated power). Of the 16.1 mW of standard cells the flops and clock
+  gates take 7.2 mW, most of it at their clock pins under the frozen RTL's
+  enables. Fewer hold cells, the leaner clock network and power recovery
+  by sizing took 0.6 mW in all against release 1.0 (runs/013-recovery.rst).
+- 1,594 of the 3,584 hold cells are over-repaired on sign-off's
+  extraction, 1,071 of them from the repair on global routes, which reads
+  the SDC before its wire estimate. A trial that reads it again is in
+  runs/013-recovery.rst and not in the recorded layout.
+- Release 1.1 (the release run of both revisions and `make handoff`) has
+  not been made.
 - The router's own extraction, which guides its repair on extracted
   routes, reads macro clock pins up to 22.4 ps earlier than sign-off's on
   the new layout, and 5 of the 100 worst hold ends more than 5 ps apart.
