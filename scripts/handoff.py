@@ -220,14 +220,14 @@ with open(out / "scan_chains.txt", "w") as definition:
     definition.write("#\n# chain position flop cell output (position 1 is next to scan_in)\n")
     for chain, position, name, cell, output in flops:
         definition.write(f"{chain} {position} {unescape(name)} {cell} {output}\n")
-facts.append(("scan", f"{len(chains)} chains of {len(flops)} flops in all, in the order of the stitched design"))
-print(f"handoff: {len(chains)} chains, {len(flops)} flops, order as stitched")
+facts.append(("scan", f"{len(chains)} chains of {len(flops)} flops in all, in the order along the clock tree that the flow stitched"))
+print(f"handoff: {len(chains)} chains, {len(flops)} flops, order as stitched along the clock tree")
 
 # Hand on the parasitics and constraints that the layout tool wrote
 facts.append(("parasitics", f"{design}.spef: ASAP7 has one set of extraction rules (rcx_patterns.rules), which sign-off "
-               "applies at SS, TT and FF alike, so this one SPEF serves every corner. It was extracted by the layout tool "
-               "with those rules and sign-off's via resistances. Sign-off extracts afresh in its own session, and its "
-               "parasitics can differ"))
+               "applies at SS, TT and FF alike, so this one SPEF serves every corner. It was extracted from the final DEF "
+               "by the extractor that sign-off runs, with the same rules and via resistances (flow/extract.tcl). "
+               "Sign-off extracts afresh in its own session"))
 for mode in arguments.modes:
     result_file = arguments.work / f"check_sdc_{mode}.json"
     if not (out / f"{design}.{mode}.sdc").is_file() or not result_file.is_file():
