@@ -25,7 +25,7 @@ export SDC_FILE := constraints/melksham_attn.func.sdc
 export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
-.PHONY: ir-offsets parasitics-correlation repair-causes cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
+.PHONY: boundary-compare ir-offsets parasitics-correlation repair-causes cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
 .PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early equivalence check-floorplan check-floorplan-fails clean FORCE
 
 all: place
@@ -294,6 +294,15 @@ check-floorplan-fails: $(BUILD)/stitch.odb
 	if CHECK_DEF=$(BUILD)/bad_orientation.def $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fails.log 2>&1; then \
 	  echo "check-floorplan-fails: the check passed a turned bank"; exit 1; fi
 	@grep "FAIL" $(LOGS)/check_floorplan_fails.log
+
+# Outline, pins, supply nets and macro places of both revisions' final layouts against an earlier
+# release's DEF, which REFERENCE_DEF names (the power-grid DEF that `make power` writes at that
+# release's commit); the first call also checks that a moved pin and a moved macro are found
+REFERENCE_DEF ?=
+boundary-compare: $(FINAL)/final.gds $(ECO_BUILD)/final/final.gds
+	@test -f "$(REFERENCE_DEF)" || { echo "boundary-compare: FAIL REFERENCE_DEF names no file: '$(REFERENCE_DEF)'"; exit 1; }
+	python3 scripts/boundary_compare.py --selftest $(REFERENCE_DEF) $(FINAL)/final.def
+	python3 scripts/boundary_compare.py $(REFERENCE_DEF) $(ECO_BUILD)/final/final.def
 
 # Sign-off of the constraints and taps on the placed design
 early: $(BUILD)/place.odb
