@@ -38,3 +38,4 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 033-signoff-padding,2026-12-22,d8fec51,route,0.1118,0.0,0.1505,0.0069,7,0,70918,11885.6,"032 with margins 5 and 15 ps, 35 ps setup margin on global and extracted routes, and padding of the ends under 5 ps on sign-off's extraction (5 cells): 3583 hold cells; on sign-off's extraction setup +119.7 ps, hold +6.4 ps at FF; see 013-recovery.rst"
 034-record,2026-12-22,fcf8ba9,signoff,0.1198,0.0,0.1637,0.0058,7,0,70919,11885.6,"make signoff --record from a clean checkout of fcf8ba9: base SIGNOFF PASS (28 checks), power 159.32 mW, hold +9.2/+10.3/+5.8 ps at SS/TT/FF, IR 0.79% and 2.01%; noc_clk from the final timing report on the same extraction; see 013-recovery.rst"
 035-record-eco,2026-12-22,fcf8ba9,signoff,0.1198,0.0,0.1637,0.0058,7,0,70957,11889.3,"ECO revision in the same make signoff --record run at fcf8ba9: SIGNOFF PASS (29 checks, frozen 5 of 5, 38 cells added and 2 moved), power 159.34 mW, IR 0.79% and 2.01%; 3 h 14 min for both revisions; see 013-recovery.rst"
+036-release,2026-12-22,0b63faa,signoff,0.1198,0.0,0.1637,0.0058,7,0,70919,11885.6,"make signoff --release from a clean checkout of 0b63faa (release 1.1): base SIGNOFF PASS (29 checks, record 18 of 18), power 159.32 mW, hold +9.2/+10.3/+5.8 ps at SS/TT/FF, IR 0.79% and 2.01%, final DEF as in 034; noc_clk from the final timing report on the same extraction; see 014-release.rst"
