@@ -11,9 +11,10 @@ clock and 1.0 GHz on its NoC clock, with `LANES` = 4.
 
 ![Floorplan of the routed block](runs/melksham_attn.png)
 
-The picture shows the routed block of fcf8ba9, the layout after release
-1.0, with its wires left out (`make picture`, which also draws
-the signal routes in runs/melksham_attn_routed.png). The K banks stand along the north edge and
+The picture shows the routed block of release 1.1 (0b63faa), with its
+wires left out (`make picture`, which also draws the signal routes in
+runs/melksham_attn_routed.png). It was drawn at fcf8ba9, whose final DEF
+the release run rebuilt with the same checksum. The K banks stand along the north edge and
 the V banks along the south edge, each pair facing across the channel that
 holds its pins. The query buffers are placed on the west edge, the NoC FIFO
 in the north-west corner and the pooled-key macro on the east edge, and the
@@ -23,20 +24,29 @@ block pins are drawn just outside the die, with the tensor-core streams on
 the west edge, the NoC pins at the north-west corner and the scan pins at the
 south-west corner.
 
-**Release 1.0 is commit cfec6f9.** From a clean checkout of cfec6f9, one
-`make signoff SIGNOFF_ARGS=--release` rebuilt both revisions and ended
-SIGNOFF PASS under the release bars for `melksham_attn` (29 checks, its
-figures within 2% of those recorded in `runs/signoff.csv`) and for
-`melksham_attn_eco` (30 checks), with every own check of the project
-passing. `make handoff` then wrote both revisions' views in the same
-checkout (runs/012-release.rst).
+**Release 1.1 is commit 0b63faa; release 1.0 is commit cfec6f9.** From a
+clean checkout of 0b63faa, `make signoff SIGNOFF_ARGS=--release` rebuilt
+both revisions, ran every own check of the project, and ended SIGNOFF PASS
+under the release bars for `melksham_attn` (29 checks, its figures within
+2% of those recorded in `runs/signoff.csv`). The ECO revision's whole
+sign-off run in that command was ended by the out-of-memory killer when a
+strap-tolerance run was started beside it, so `make eco-signoff
+SIGNOFF_ARGS=--release` ran it again, alone, in the same checkout: its own steps passed again (scan shift, frozen check, both equivalence
+steps) and `melksham_attn_eco` ended SIGNOFF PASS under the release bars
+(30 checks).
+`make handoff` then wrote both revisions' views there
+(runs/014-release.rst). Release 1.0 passed the same way from cfec6f9, in
+one command (runs/012-release.rst).
 
-## Since release 1.0
+## Release 1.1: changes since release 1.0
 
-The layout flow since release 1.0 recovers hold and repair cells at their
-causes and times the routed design on sign-off's own extraction
-(runs/013-recovery.rst). The RTL, outline, pins, pin order, macro places,
-power grid and ECO patch are those of release 1.0. The changes are:
+Release 1.1 recovers hold and repair cells at their causes and times the
+routed design on sign-off's own extraction (runs/013-recovery.rst for the
+work, runs/014-release.rst for the release). The RTL, outline, pins, pin
+order, macro places, power grid and ECO patch are those of release 1.0;
+`scripts/boundary_compare.py` (`make boundary-compare`) found the outline, the 629 pins, both supply nets'
+wiring and the 20 macro places of both 1.1 revisions identical to 1.0's.
+The changes are:
 
 - Each scan chain is ordered again once the clock tree is built, walking
   the tree depth first, so that consecutive flops share their clock path.
@@ -51,26 +61,23 @@ power grid and ECO patch are those of release 1.0. The changes are:
   macro inputs, set from the measured extraction gap, and repair on global
   and extracted routes keeps 35 ps of setup slack in hand.
 
-Release 1.1 has not been made yet. One `make signoff SIGNOFF_ARGS=--record`
-ran from a clean checkout of fcf8ba9 and recorded its figures in
-`runs/signoff.csv` (runs/013-recovery.rst, section "Whole run at
-fcf8ba9"). Against the targets for release 1.1:
+Against the targets of release 1.1:
 
-| Target | Limit | Release 1.0 | fcf8ba9 | Source |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Hold buffers and delay cells | at most 5,300 | 10,632 | 3,584 | `make cell-classes` on the run's layout |
-| Routed cells, taps and fill apart | at most 77,000 | 83,250 | 70,919 | `make cell-classes` on the run's layout |
-| Power on the workload | at most 155 mW | 159.9 mW | 159.3 mW, not met | sign-off run at fcf8ba9 |
-| Setup, func at SS | at least +35 ps | +51.5 ps | +119.8 ps | sign-off run at fcf8ba9 |
-| Hold at SS, TT and FF | 0 or more | +20.2, +15.5, +8.9 ps | +9.2, +10.3, +5.8 ps | sign-off run at fcf8ba9 |
-| IR drop per rail | at most 3% | 0.79%, 2.00% | 0.79%, 2.01% | sign-off run at fcf8ba9 |
-| ECO cells added and moved | at most 150 and 400 | 38 and 2 | 38 and 2 | ECO stage in the run at fcf8ba9 |
-| Base revision | SIGNOFF PASS | PASS | PASS, 28 checks | sign-off run at fcf8ba9 |
-| ECO revision | SIGNOFF PASS | PASS | PASS, 29 checks (159.3 mW, setup +119.8 ps, hold +5.8 ps) | sign-off run at fcf8ba9 |
+| Hold buffers and delay cells | at most 5,300 | 10,632 | 3,584 | `make cell-classes` in the release run at 0b63faa |
+| Routed cells, taps and fill apart | at most 77,000 | 83,250 | 70,919 | `make cell-classes` in the release run at 0b63faa |
+| Power on the workload | at most 155 mW | 159.9 mW | 159.3 mW, not met | release run at 0b63faa |
+| Setup, func at SS | at least +35 ps | +51.5 ps | +119.8 ps | release run at 0b63faa |
+| Hold at SS, TT and FF | 0 or more | +20.2, +15.5, +8.9 ps | +9.2, +10.3, +5.8 ps | release run at 0b63faa |
+| IR drop per rail | at most 3% | 0.79%, 2.00% | 0.79%, 2.01% | release run at 0b63faa |
+| ECO cells added and moved | at most 150 and 400 | 38 and 2 | 38 and 2 | ECO stage in the release run at 0b63faa |
+| Base revision | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | release run at 0b63faa |
+| ECO revision | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (159.3 mW, setup +119.8 ps, hold +5.8 ps) | ECO sign-off run in the release checkout of 0b63faa |
 
-## Release 1.0
+## Releases
 
-The release holds two revisions of the block, each with its hand-off views.
+Each release holds two revisions of the block, each with its hand-off views.
 
 | Revision | Sign-off name | RTL | Layout |
 |---|---|---|---|
@@ -84,57 +91,65 @@ with the checksum of every file, the commit and the sign-off verdict that
 judged the database. The ECO revision adds its list of changed cells and
 nets, the ECO scripts and the RTL patch. The views are described in
 [doc/integration.rst](doc/integration.rst), section "Hand-off views". They
-are built, not committed. To build them:
+are built, not committed. To build a release, check out its commit and
+run:
 
-    git checkout cfec6f9
+    git checkout 0b63faa                  # release 1.1; cfec6f9 for release 1.0
     make signoff SIGNOFF_ARGS=--release   # both revisions and both whole sign-off runs
     make handoff                          # views in build/handoff/melksham_attn and build/handoff/melksham_attn_eco
 
-The sign-off run took 3 hours 29 minutes here, and `make handoff` about
-3 minutes more. `make handoff` alone also builds both layouts and their
-views, but its manifests then read "not judged", and such views are not
-signed off. The commits after cfec6f9 change only the run records, the
-documents and the ECO equivalence self-test (`make eco-equivalence-fails`).
+Release 1.1's base layout and whole sign-off run took 1 hour 33 minutes
+here and the ECO revision's own steps and whole run 1 hour 36 minutes; `make
+handoff` took about 2 minutes more. Release 1.0's run took 3 hours 29 minutes on
+an earlier machine. A whole sign-off run holds about 13 GB at its peak, so
+run nothing large beside it. `make handoff` alone also builds both layouts
+and their views, but its manifests then read "not judged", and such views
+are not signed off. The flow changed after cfec6f9, so build release 1.0
+from its own commit. The commits after 0b63faa add `make
+boundary-compare` and change the run records and documents.
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
-Figures come from the release run at cfec6f9 (runs/012-release.rst, RTL
+Figures come from the release run at 0b63faa (runs/014-release.rst, RTL
 frozen at ae217bb, outline fixed at c1b50ab) unless the row names another
-run. The layouts of that run are the same as those of the whole run at
-2827922 (`runs/signoff.csv`), with the same DEF checksums.
+run. Its layouts are the same as those of the whole run at fcf8ba9
+(`runs/signoff.csv`), with the same DEF checksums. Release 1.0's figures
+are in runs/012-release.rst and in the before-and-after table of
+runs/014-release.rst.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | release run at cfec6f9 (bench `+test=workload`) |
-| Bench runs, bit-exact | all, 12 runs at most | 12 of 12 pass | release run at cfec6f9 |
-| Line and branch coverage | 90% each | 100% and 99.9% (one FIFO-flush branch) | release run at cfec6f9 |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | release run at cfec6f9; the three survivors are argued equivalent in `tests/README.rst` |
-| Cells, synthesis and placed | near 50,000 (estimate) | 59,484 and 67,026 (83,250 with tree and repair) | release run at cfec6f9; `make cell-classes` (lane choice: runs/000-lane-count.rst) |
-| Starting utilization | 52% | 52.0% (55.3% routed) | floorplan check and release run at cfec6f9 |
-| Die | about 4:3, goal 109,982 to 109,984 um2 | 382.482 x 287.550 um (109,983 um2) | release run at cfec6f9 |
-| SLVT share | at most 25% | 5.9% routed | `make check-slvt` in the release run at cfec6f9 |
-| Setup, every corner | 0 or more | +51.5 ps worst (func, SS); shift +850.7 ps | release run at cfec6f9 |
-| Hold, every corner | 0 or more | +20.2 ps SS, +15.5 ps TT, +8.9 ps FF | release run at cfec6f9 |
-| Slew, capacitance, fanout | within limits | 0 pins over; worst slew 0.295 ns against 0.32 | release run at cfec6f9 |
-| Clock skew, latency, slew | sign-off's bars | 48.2 ps skew, 301.7 ps latency (SS), 26.3 ps clock slew, pass | release run at cfec6f9 |
-| Macro clocks against their registers | balanced | -12.0 to +7.6 ps at FF, -40.1 to -1.6 ps at SS | `make clock-figures` in the release run at cfec6f9 |
-| Router markers | 0 | 0 | release run at cfec6f9 |
-| Selector compare-and-insert reserve | 10% (117.6 ps) | 231.3 ps | `make check-topk` in the release run at cfec6f9 |
-| IR drop per rail | at most 3% | VDD 0.79%, VSS 2.00% (14.0 mV) | release run at cfec6f9 (macro power from the limits, so an estimate) |
-| IR drop with the chip's M8 straps moved | at most 3% | 2.85% worst (VDD row 50 um below the north edge) | `make ir-offsets` on the layout of 2827922, the same as the release layout (runs/010-closure.rst) |
-| Power | none | 159.9 mW on the workload's activity | release run at cfec6f9 |
-| DRC (kit deck, stock rules aside) | no marker | pass | release run at cfec6f9 |
-| LVS by metal tracing | no open or short | pass | release run at cfec6f9 |
-| Equivalence with synthesis and RTL | proved | pass | release run at cfec6f9; `make equivalence` in CI |
-| Clock-domain crossings | every crossing declared | pass | release run at cfec6f9 |
-| Scan shift, 20 chains | every chain | 20 of 20 on the routed netlists of both revisions | `make scan-shift-final` and `make scan-shift-eco` in the release run at cfec6f9 |
-| No unknown control output after reset | four-state run | pass, self-test catches 3 of 3 | `make fourstate` in the release run at cfec6f9 |
-| Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` in the release run at cfec6f9, CI |
-| ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 29 checks; setup +51.3 ps (SS), hold +8.9 ps (FF), IR 0.79% and 2.00% | ECO sign-off run in the release run at cfec6f9 |
-| ECO cells added and moved | at most 150 and 400 | 38 and 2 | ECO stage in the release run at cfec6f9 |
-| ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | no change | ECO sign-off run in the release run at cfec6f9 |
-| ECO revision, frozen macros and supply grid | no change, no register added | 20 macros, VDD and VSS wiring with its vias, 16,096 registers and 2,124 clock gates as in the base | `make check-frozen` in the release run at cfec6f9 |
-| ECO revision, equivalence with its RTL | proved | ECO layout against ECO synthesis in 32 s, ECO synthesis against ECO RTL in 20 s | `make eco-equivalence` in the release run at cfec6f9 |
+| Group interval x lanes | at most 147,200 | 32,768 x 4 = 131,072 | release run at 0b63faa (bench `+test=workload`) |
+| Bench runs, bit-exact | all, 12 runs at most | 12 of 12 pass | release run at 0b63faa |
+| Line and branch coverage | 90% each | 100% and 99.9% (one FIFO-flush branch) | release run at 0b63faa |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 | release run at 0b63faa; the three survivors are argued equivalent in `tests/README.rst` |
+| Cells, synthesis and placed | near 50,000 (estimate) | 59,484 and 67,026 (70,919 with tree and repair) | release run at 0b63faa; `make cell-classes` (lane choice: runs/000-lane-count.rst) |
+| Starting utilization | 52% | 52.0% (54.5% routed) | floorplan check and release run at 0b63faa |
+| Die | about 4:3, goal 109,982 to 109,984 um2 | 382.482 x 287.550 um (109,983 um2) | release run at 0b63faa |
+| SLVT share | at most 25% | 9.5% routed | `make check-slvt` in the release run at 0b63faa |
+| Setup, every corner | 0 or more | +119.8 ps worst (func, SS); shift +871.5 ps | release run at 0b63faa |
+| Hold, every corner | 0 or more | +9.2 ps SS, +10.3 ps TT, +5.8 ps FF | release run at 0b63faa |
+| Slew, capacitance, fanout | within limits | 0 pins over; worst slew 0.291 ns against 0.32 | release run at 0b63faa |
+| Clock skew, latency, slew | sign-off's bars | 51.2 ps skew, 285.0 ps latency (SS), 25.6 ps clock slew, pass | release run at 0b63faa |
+| Macro clocks against their registers | balanced | -14.1 to +27.3 ps at FF, -32.7 to +10.4 ps at SS | `make clock-figures` in the release run at 0b63faa |
+| Router markers | 0 | 0 | release run at 0b63faa |
+| Selector compare-and-insert reserve | 10% (117.6 ps) | 251.7 ps | `make check-topk` in the release run at 0b63faa |
+| IR drop per rail | at most 3% | VDD 0.79%, VSS 2.01% (14.1 mV) | release run at 0b63faa (macro power from the limits, so an estimate) |
+| IR drop with the chip's M8 straps moved | at most 3% | not run on release 1.1: the run here was stopped (see the out-of-memory note above); on the layout of 2827922, whose grid, macros and feed points release 1.1 keeps, 2.85% worst | `make ir-offsets` (runs/010-closure.rst) |
+| Power | at most 155 mW (release 1.1) | 159.3 mW on the workload's activity, not met | release run at 0b63faa |
+| DRC (kit deck, stock rules aside) | no marker | pass | release run at 0b63faa |
+| LVS by metal tracing | no open or short | pass | release run at 0b63faa |
+| Equivalence with synthesis and RTL | proved | pass | release run at 0b63faa; `make equivalence` in CI |
+| Clock-domain crossings | every crossing declared | pass | release run at 0b63faa |
+| Scan shift, 20 chains | every chain | 20 of 20 on the routed netlists of both revisions | `make scan-shift-final` and `make scan-shift-eco` in the release checkout of 0b63faa |
+| No unknown control output after reset | four-state run | pass; the self-test's three reset-less copies each fail both runs | `make fourstate` in the release run at 0b63faa; `tests/run_fourstate.sh --selftest` in its checkout |
+| Floorplan and scan targets | all | pass, self-test fails as it must | `make check-floorplan` in the release run at 0b63faa, CI |
+| Outline, pins, supply nets, macro places | as in release 1.0 | identical in both revisions | `scripts/boundary_compare.py` (`make boundary-compare`) on the release run's layouts, against `make power` at cfec6f9 |
+| ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 30 checks; setup +119.8 ps (SS), hold +5.8 ps (FF), IR 0.79% and 2.01% | ECO sign-off run in the release checkout of 0b63faa |
+| ECO cells added and moved | at most 150 and 400 | 38 and 2 | ECO stage in the release run at 0b63faa |
+| ECO revision, frozen layout | ports, pins, pin order, outline, clock trees | no change | ECO sign-off run in the release checkout of 0b63faa |
+| ECO revision, frozen macros and supply grid | no change, no register added | 20 macros, VDD and VSS wiring with its vias, 16,096 registers and 2,124 clock gates as in the base | `make check-frozen` in the release checkout of 0b63faa |
+| ECO revision, equivalence with its RTL | proved | ECO layout against ECO synthesis in 30 s, ECO synthesis against ECO RTL in 21 s | `make eco-equivalence` in the release checkout of 0b63faa |
 | ECO revision, bench runs | all | 12 of 12 pass on the ECO RTL; all 12 fail on the base RTL, as they must (tests/README.rst) | `make eco-bench` in CI |
 
 ## Closed since release 1.0
@@ -146,6 +161,10 @@ run. The layouts of that run are the same as those of the whole run at
   known: sign-off's extractor keeps each straight wire as one resistor and
   hangs its coupling on the far node, which reads long unbroken macro clock
   trunks slower. The flow's final timing now uses that same extractor.
+- Release 1.1: the release run of both revisions under the release bars and `make
+  handoff` passed from a clean checkout of 0b63faa, with 3,584 hold cells,
+  70,919 routed cells and setup +119.8 ps at SS, against 10,632, 83,250
+  and +51.5 ps in release 1.0 (runs/014-release.rst).
 
 ## Closed since a9d55ee
 
@@ -170,21 +189,27 @@ run. The layouts of that run are the same as those of the whole run at
 
 ## Open items
 
-- Power on the workload is 159.3 mW (sign-off run at fcf8ba9) against the
-  target of 155 mW. Of it, 143.2 mW is the macros' (Liberty and the limits'
-  stated power). Of the 16.1 mW of standard cells the flops and clock
-  gates take 7.2 mW, most of it at their clock pins under the frozen RTL's
-  enables. Fewer hold cells, the leaner clock network and power recovery
-  by sizing took 0.6 mW in all against release 1.0 (runs/013-recovery.rst).
+- Power on the workload is 159.3 mW in the release run at 0b63faa,
+  against release 1.1's target of 155 mW, which is left open after three
+  attempts. Of it, 143.2 mW is the macros' (Liberty and the limits' stated
+  power). Of the 16.1 mW of standard cells, sign-off gives 7.2 mW to the
+  clock network and 5.6 mW to the flops, most of it at clock pins under
+  the frozen RTL's enables. Fewer hold cells, the leaner clock network and
+  power recovery by sizing took 0.6 mW in all against release 1.0
+  (runs/013-recovery.rst, section "Power").
 - 1,594 of the 3,584 hold cells are over-repaired on sign-off's
   extraction, 1,071 of them from the repair on global routes, which reads
   the SDC before its wire estimate. A trial that reads it again is in
-  runs/013-recovery.rst and not in the recorded layout.
-- Release 1.1 (the release run of both revisions and `make handoff`) has
-  not been made.
+  runs/013-recovery.rst and not in release 1.1.
+- Release 1.1's release run was two commands in one clean checkout, not
+  one: the ECO revision's whole sign-off run was ended by the out-of-memory
+  killer and ran again with `make eco-signoff SIGNOFF_ARGS=--release`
+  (runs/014-release.rst, section "Release run").
 - The router's own extraction, which guides its repair on extracted
-  routes, reads macro clock pins up to 22.4 ps earlier than sign-off's on
-  the new layout, and 5 of the 100 worst hold ends more than 5 ps apart.
+  routes, reads macro clock pins up to 22.4 ps at FF and 24.1 ps at SS
+  earlier than sign-off's on the layout of release 1.1, and 5 of the 100
+  worst hold ends at FF more than 5 ps apart (`make
+  parasitics-correlation` in the release checkout).
   The margins and the padding on sign-off's extraction take it up, but the
   aim of 5 ps for the router's extraction is not met.
 - Global routing leaves 3 gcell edges one track over the adjusted capacity
@@ -272,4 +297,5 @@ Other targets:
     make cell-classes             # cells of each layout stage by class
     make repair-causes            # hold and repair cells of the routed layout by cause
     make parasitics-correlation   # the router's extraction against sign-off's, net by net and in the timer
-    make ir-offsets               # sign-off's IR check with the chip's M8 straps moved, about an hour
+    make ir-offsets               # sign-off's IR check with the chip's M8 straps moved, about an hour; five runs of about 7.5 GB at once
+    make boundary-compare REFERENCE_DEF=...  # outline, pins, supply nets and macro places against an earlier release's DEF
