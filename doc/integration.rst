@@ -11,12 +11,14 @@ connect either one in the same way. This document gives what you need to
 place, connect, time and test the block. The ports and their protocols are
 in the Melksham-ATTN interface document.
 
-Changes since release 1.0
--------------------------
+Release 1.1: changes since release 1.0
+--------------------------------------
 
-The layout after release 1.0 recovers hold and repair cells and is timed on
-sign-off's extraction (run record *Recovery of hold and repair cells*). For
-chip integration:
+Release 1.1 (commit 0b63faa) recovers hold and repair cells and is timed on
+sign-off's extraction (run records *Recovery of hold and repair cells* and
+*Release 1.1*). Both of its revisions signed off with the release bars
+from one clean checkout of that commit, and their views were written
+there. For chip integration:
 
 * The outline, the pins and their order, the macro places, the power grid
   and its feed points are those of release 1.0, and the RTL and the ECO
@@ -28,8 +30,14 @@ chip integration:
 * The SPEF is now written by sign-off's extractor, and the timing models
   are made from it. Release 1.0's SPEF came from the layout tool's own
   extraction, which reads long macro clock trunks up to 22 ps faster.
-* The netlists differ: about 7,000 fewer hold buffers, no buffer behind the
-  clock gates, and a new clock tree.
+* The netlists differ: 70,919 cells in place of 83,250, with about 7,000
+  fewer hold buffers, no buffer behind the clock gates and a new clock
+  tree. The GDS, the LEF's obstructions, the timing models, the SPEF and
+  the standalone SDC files are new, so take every view of a revision from
+  the same release.
+* Timing at the pins moves with the new tree: the core_clk insertion delay
+  at SS is 285.0 ps in place of 301.7 ps, and the port budgets, which count
+  from that mean, are unchanged.
 
 Hand-off views
 --------------
@@ -110,8 +118,8 @@ fill, taps and supply connections, and ``make handoff`` refuses it unless
 its other instances are exactly those of the logical netlist. The kit has no
 LVS deck. The physical netlist has been compared with the layout only by
 sign-off's tracing of the metal, which found no open or short in the whole
-sign-off runs of release 1.0 (commit cfec6f9), and a full LVS of it has not
-been run.
+sign-off runs of release 1.0 (commit cfec6f9) and release 1.1 (commit
+0b63faa), and a full LVS of it has not been run.
 
 Outline and pins
 ----------------
@@ -126,8 +134,9 @@ Signal pins are placed on M4 on the west edge and on M5 on the north and
 south edges, 0.24 um apart. The east edge has no pins. The pins are grouped
 by interface and kept in data-flow order, with the bits of a bus in
 ascending order from the south or west end. The extents below are pin
-centres from the die's south-west corner, as ``pins.csv`` of release 1.0
-gives them for both revisions.
+centres from the die's south-west corner, as ``pins.csv`` of releases 1.0
+and 1.1 gives them for both revisions; the two releases' pins are the same
+(section "Release 1.1: changes since release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +213,7 @@ the constraints by a maximum delay of 1.0 ns, one NoC period, without clock
 latency and without a hold check. ``scan_en`` is bounded the same way into
 the other clock's registers, which holds only because it changes while both
 clocks are stopped (section "Scan"). Sign-off's crossing check found every
-crossing declared in the release run at cfec6f9.
+crossing declared in the release runs at cfec6f9 and 0b63faa.
 
 The constraints carry a setup uncertainty of 35 ps on core_clk and 30 ps on
 noc_clk and a hold uncertainty of 8 ps on both. Clock jitter beyond these
@@ -319,9 +328,10 @@ VSS  y = 51.071 + 50k, k = 0 to 4 51.071, 101.071, 151.071, 201.071,
 These are 25 um and 50 um above the lower end of the M7 straps, and the
 sign-off configuration of each revision lists every contact.
 
-With these feeds the sign-off runs of release 1.0 found a static drop of
-0.79% on VDD and 2.00% on VSS in both revisions, worst at the NoC FIFO in
-the north-west corner (run record *Release 1.0*). The
+With these feeds the sign-off runs of release 1.1 found a static drop of
+0.79% on VDD and 2.01% on VSS in both revisions, worst at the NoC FIFO in
+the north-west corner (run record *Release 1.1*), against 0.79% and 2.00%
+in release 1.0. The
 limit of the specification is 3% of the supply on each rail (specification,
 section "Test and power"). The figure covers the block's grid from the M8
 contacts down, so the drop in the chip's own grid comes on top of it. With
@@ -339,7 +349,9 @@ IR check on the layout of 2827922, whose DEF is that of release 1.0
 (``make ir-offsets``, run record
 *Closure: macro clocks, hold padding, feed robustness and routing*). Each
 rail stays within 3% at every position, and the worst is 2.85% with a VDD
-row 50 um below the die's north edge.
+row 50 um below the die's north edge. It has not been run on the layout of
+release 1.1, which keeps the grid, the macros and the feed points and
+whose drop at the nominal feeds differs by 0.01% on VSS.
 
 ================================================ ======= ======= =======
 Pattern                                          Shift   VDD     VSS
@@ -384,7 +396,8 @@ project's constraints, at SS, TT and FF together and at each corner alone,
 and refuses the SDC unless the worst and total slacks agree, endpoint by
 endpoint when all corners are loaded. It also refuses an SDC that sources
 another file, names a file or holds a command that is not SDC. In the
-hand-off of release 1.0 both modes of both revisions passed this check.
+hand-offs of releases 1.0 and 1.1 both modes of both revisions passed this
+check.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -428,8 +441,9 @@ to 19 the core_clk registers, cut in stripes from west to east and stitched
 by location after placement. Once the clock tree is built, each chain is
 ordered again along the tree, so that consecutive flops share as much of
 their clock path as possible, which keeps hold buffers off the scan inputs.
-The lengths below are those of ``scan_chains.txt`` in the hand-off of
-release 1.0, the same in both revisions, and the reordering keeps them. The
+The lengths below are those of ``scan_chains.txt`` in the hand-offs of
+releases 1.0 and 1.1, the same in both revisions of each, since the
+reordering keeps them. The
 file delivered with the views is the reference.
 
 .. list-table::
@@ -481,7 +495,7 @@ well.
 
 The shift simulation passed through 20 of 20 chains of the routed base
 netlist (``make scan-shift-final``) and of the ECO netlist (``make
-scan-shift-eco``) in the release run at cfec6f9. The ECO run found every macro enable low
+scan-shift-eco``) in the release runs at cfec6f9 and 0b63faa. The ECO run found every macro enable low
 during shift, and so does the shift simulation of the stitched base netlist
 that CI runs (``make scan-shift``). Scan capture has not been simulated.
 
@@ -501,9 +515,9 @@ The ECO stage adds its logic to the routed base database and moves only the
 cells in its way. ``eco_changes.txt`` lists each added, removed, moved and
 resized cell with its place in um and its orientation, then the new,
 removed, reconnected and rerouted nets. Fill cells are left out, and the
-header says whether the supply nets changed. The ECO sign-off run of
-release 1.0 counted 38 cells added and 2 moved, against limits of 150 and
-400 in the ECO sign-off configuration.
+header says whether the supply nets changed. The ECO sign-off runs of
+releases 1.0 and 1.1 each counted 38 cells added and 2 moved, against
+limits of 150 and 400 in the ECO sign-off configuration.
 
 Compatibility with the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,22 +529,24 @@ Compatibility with the base
    * - Kept as in the base
      - Checked by
    * - ports, pin placement, pin order, outline, clock trees
-     - the frozen table of sign-off, in the ECO sign-off run of release 1.0
+     - the frozen table of sign-off, in the ECO sign-off runs of releases
+       1.0 and 1.1
    * - macros and their placement, VDD and VSS wiring with its vias,
        16,096 registers and 2,124 clock gates
-     - ``make check-frozen`` in the release run at cfec6f9
+     - ``make check-frozen`` in the release runs at cfec6f9 and 0b63faa
    * - order of the scan chains
      - ``make handoff``, which refuses an ECO chain whose order differs from
        the base's stitch
 
 Both revisions are timed with the same project constraints. In the
-hand-off of release 1.0 the two revisions' ``pin_order.tcl``, ``pins.csv``,
-standalone SDC files and scan chain order are identical, and their LEF
-abstracts differ only in the obstructions.
+hand-offs of releases 1.0 and 1.1 the two revisions' ``pin_order.tcl``,
+``pins.csv``, standalone SDC files and scan chain order are identical, and
+their LEF abstracts differ only in the obstructions.
 
-The timing differences are small. In the sign-off runs of release 1.0 the
-worst setup slack at SS in functional mode was +51.5 ps in the base and
-+51.3 ps in the ECO revision. The hold slacks were the same in both,
-+20.2 ps at SS, +15.5 ps at TT and +8.9 ps at FF (run record *Release
-1.0*). The wiring of the two revisions differs, so time each one with
+The timing differences are small. In the sign-off runs of release 1.1 the
+worst setup slack at SS in functional mode was +119.8 ps in both
+revisions, and the hold slacks were +9.2 ps at SS, +10.3 ps (ECO +10.6 ps)
+at TT and +5.8 ps at FF (run record *Release 1.1*). In release 1.0 they
+were +51.5 ps (ECO +51.3 ps) and +20.2, +15.5 and +8.9 ps in both (run
+record *Release 1.0*). The wiring of the two revisions differs, so time each one with
 its own timing models, netlist, SPEF and SDC.
