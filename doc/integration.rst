@@ -345,24 +345,23 @@ Strap position tolerance
 
 The chip's M8 straps need not fall at the heights above. The table gives the
 drop with the whole pattern moved north by the shift shown, from sign-off's
-IR check on the layout of 2827922, whose DEF is that of release 1.0
-(``make ir-offsets``, run record
+IR check on the layout of release 1.1 (``make ir-offsets`` in the checkout
+of its release run, run record *Release 1.1*) and, for comparison, on the
+layout of 2827922, whose DEF is that of release 1.0 (run record
 *Closure: macro clocks, hold padding, feed robustness and routing*). Each
-rail stays within 3% at every position, and the worst is 2.85% with a VDD
-row 50 um below the die's north edge. It has not been run on the layout of
-release 1.1, which keeps the grid, the macros and the feed points and
-whose drop at the nominal feeds differs by 0.01% on VSS.
+rail stays within 3% at every position. The worst is 2.86% in release 1.1
+(2.85% in 1.0), with a VDD row 50 um below the die's north edge.
 
-================================================ ======= ======= =======
-Pattern                                          Shift   VDD     VSS
-================================================ ======= ======= =======
-as above                                         0       0.79%   2.00%
-rails exchanged (half a pitch)                   +25 um  2.04%   0.77%
-VSS row 50 um below the north edge               -13.52  0.99%   2.65%
-VDD row 50 um below the north edge               +11.48  2.85%   0.98%
-VSS row 50 um above the south edge               -1.07   0.77%   2.13%
-VDD row 50 um above the south edge               +23.93  2.14%   0.77%
-================================================ ======= ======= =======
+================================================ ======= =============== ===============
+Pattern                                          Shift   1.1 VDD / VSS   1.0 VDD / VSS
+================================================ ======= =============== ===============
+as above                                         0       0.79% / 2.01%   0.79% / 2.00%
+rails exchanged (half a pitch)                   +25 um  2.05% / 0.77%   2.04% / 0.77%
+VSS row 50 um below the north edge               -13.52  0.99% / 2.65%   0.99% / 2.65%
+VDD row 50 um below the north edge               +11.48  2.86% / 0.98%   2.85% / 0.98%
+VSS row 50 um above the south edge               -1.07   0.77% / 2.14%   0.77% / 2.13%
+VDD row 50 um above the south edge               +23.93  2.14% / 0.77%   2.14% / 0.77%
+================================================ ======= =============== ===============
 
 Timing views
 ------------

@@ -348,11 +348,25 @@ Strap position tolerance
 
 ``make ir-offsets`` was started on the release layout at 17:02 and
 stopped at 17:21, so that the ECO revision's whole run could be repeated
-alone (section "Release run"). It was started again at 19:16 after the
-hand-off, and had not ended when this record was written, so its result
-is not here. The figures of the layout of 2827922, whose grid, macros and
-feed points release 1.1 keeps, stand in doc/integration.rst (section
-"Strap position tolerance"): 2.85% worst.
+alone (section "Release run"). It ran again, alone, in the release
+checkout from 19:16 to 19:43 (26 minutes), with the chip's M8 pattern
+moved to five positions:
+
+.. code-block:: text
+
+   ir_offsets: pass shift +25 um drop/VDD: 2.05% (14.3 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift +25 um drop/VSS: 0.77% (5.42 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift -13.52 um drop/VDD: 0.99% (6.93 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift -13.52 um drop/VSS: 2.65% (18.6 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift +11.48 um drop/VDD: 2.86% (20 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift +11.48 um drop/VSS: 0.98% (6.89 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift -1.07 um drop/VDD: 0.77% (5.39 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift -1.07 um drop/VSS: 2.14% (15 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift +23.93 um drop/VDD: 2.14% (15 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: pass shift +23.93 um drop/VSS: 0.77% (5.4 mV) at u_noc_fifo.u_macro (5.26, 272.352)
+   ir_offsets: every rail within 3% at every offset
+
+The worst, 2.86%, is 0.01% above release 1.0's figure at the same place.
 
 Not checked
 -----------

@@ -135,7 +135,7 @@ runs/014-release.rst.
 | Router markers | 0 | 0 | release run at 0b63faa |
 | Selector compare-and-insert reserve | 10% (117.6 ps) | 251.7 ps | `make check-topk` in the release run at 0b63faa |
 | IR drop per rail | at most 3% | VDD 0.79%, VSS 2.01% (14.1 mV) | release run at 0b63faa (macro power from the limits, so an estimate) |
-| IR drop with the chip's M8 straps moved | at most 3% | not run on release 1.1: the run here was stopped (see the out-of-memory note above); on the layout of 2827922, whose grid, macros and feed points release 1.1 keeps, 2.85% worst | `make ir-offsets` (runs/010-closure.rst) |
+| IR drop with the chip's M8 straps moved | at most 3% | 2.86% worst (VDD row 50 um below the north edge) | `make ir-offsets` in the release checkout of 0b63faa |
 | Power | at most 155 mW (release 1.1) | 159.3 mW on the workload's activity, not met | release run at 0b63faa |
 | DRC (kit deck, stock rules aside) | no marker | pass | release run at 0b63faa |
 | LVS by metal tracing | no open or short | pass | release run at 0b63faa |
