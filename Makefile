@@ -26,7 +26,7 @@ export MACROS SYNTH_THREADS PLACE_THREADS
 export RTL_FILES
 
 .PHONY: boundary-compare ir-offsets parasitics-correlation repair-causes cell-classes cell-classes-fails eco-signoff scan-shift-eco scan-shift-final check-topk check-topk-fails clock-figures check-sources check-sources-fails
-.PHONY: all synth floorplan power scan global-place stitch place cts global-route route final picture signoff check-slvt ci-flow early equivalence check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan power scan global-place spares stitch place cts global-route route final picture signoff check-slvt ci-flow early equivalence check-floorplan check-floorplan-fails clean FORCE
 
 all: place
 
@@ -41,7 +41,7 @@ endef
 define layout_stage
 	@echo "layout: $(1)"
 	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
-	@grep -h "^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:\|^check:" $(LOGS)/$(1).log || true
+	@grep -h "^floorplan:\|^spares:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:\|^check:" $(LOGS)/$(1).log || true
 endef
 
 # Synthesis
@@ -62,6 +62,7 @@ floorplan: $(BUILD)/floorplan.odb
 power: $(BUILD)/power.odb
 scan: $(BUILD)/scan.odb
 global-place: $(BUILD)/global_place.odb
+spares: $(BUILD)/spares.odb
 stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
 
@@ -85,7 +86,12 @@ $(BUILD)/global_place.sums: $(BUILD)/scan.odb flow/global_place.tcl $(FLOW_COMMO
 $(BUILD)/global_place.odb: $(BUILD)/global_place.sums
 	$(call layout_stage,global_place)
 
-$(BUILD)/stitch.sums: $(BUILD)/global_place.odb flow/stitch.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/spares.sums: $(BUILD)/global_place.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(input_sums)
+$(BUILD)/spares.odb: $(BUILD)/spares.sums
+	$(call layout_stage,spares)
+
+$(BUILD)/stitch.sums: $(BUILD)/spares.odb flow/stitch.tcl $(FLOW_COMMON) FORCE
 	$(input_sums)
 $(BUILD)/stitch.odb: $(BUILD)/stitch.sums
 	$(call layout_stage,stitch)
@@ -123,30 +129,38 @@ KLAYOUT ?= klayout
 EXTRACT = taskset -c $(PLACE_CPUS) openroad -no_splash -no_init -threads 1 -exit
 export EXTRACT_COMMAND := $(EXTRACT)
 MODEL_CORNERS := slow typical fast
+MODEL_MODES := func shift
 CELL_GDS = $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 final: $(FINAL)/final.gds
 
-$(BUILD)/final.sums: $(BUILD)/route.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+$(BUILD)/final.sums: $(BUILD)/route.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/timing_model.tcl flow/merge_gds.py scripts/check_spares.py scripts/cell_classes.py $(FLOW_COMMON) FORCE
 	$(input_sums)
 
-# Write the final database, the hand-off views and the GDS of the routed design in build folder $(1).
-# The macros ship without layouts, so their cells stay empty in the GDS.
+# Write the final database, the hand-off views and the GDS of the routed design in build folder $(1), with
+# $(2) naming its layout to the spare check. The macros ship without layouts, so their cells stay empty in the GDS.
+# The spare table is kept whatever the check's verdict, which the manifest records and check-spares judges.
 define final_views
 	@mkdir -p $(1)/final/views $(1)/logs
 	@echo "layout: final ($(1))"
 	BUILD_DIR=$(1) $(LAYOUT) flow/final.tcl > $(1)/logs/final.log 2>&1 || (tail -20 $(1)/logs/final.log; exit 1)
 	@grep -h "^final:" $(1)/logs/final.log
+	rm -f $(1)/final/spare_cells.txt
+	taskset -c $(PLACE_CPUS) $(SPARES_CHECK) $(2) --list $(1)/final/spare_cells.txt > $(1)/logs/check_spares.log 2>&1; \
+	  test -s $(1)/final/spare_cells.txt || { tail -20 $(1)/logs/check_spares.log; exit 1; }
+	@grep -h "^spares: [0-9]* used\|^spares: PASS\|^spares: FAIL" $(1)/logs/check_spares.log
 	EXTRACT_DEF=$(1)/final/final.def EXTRACT_SPEF=$(1)/final/$(DESIGN).spef BUILD_DIR=$(1) $(EXTRACT) flow/extract.tcl > $(1)/logs/extract.log 2>&1 || (tail -20 $(1)/logs/extract.log; exit 1)
 	@grep -h "^extract:" $(1)/logs/extract.log
 	BUILD_DIR=$(1) $(LAYOUT) flow/final_report.tcl > $(1)/logs/final_report.log 2>&1 || (tail -20 $(1)/logs/final_report.log; exit 1)
 	@grep -h "^final:" $(1)/logs/final_report.log
 	for file in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$file > $(1)/final/views/$$(basename $$file); done
-	for corner in $(MODEL_CORNERS); do \
-	  MODEL_CORNER=$$corner BUILD_DIR=$(1) $(LAYOUT) flow/timing_model.tcl > $(1)/logs/timing_model_$$corner.log 2>&1 || { tail -20 $(1)/logs/timing_model_$$corner.log; exit 1; }; \
-	done
+	for mode in $(MODEL_MODES); do for corner in $(MODEL_CORNERS); do \
+	  log=$(1)/logs/timing_model_$${mode}_$$corner.log; \
+	  MODEL_MODE=$$mode MODEL_CORNER=$$corner BUILD_DIR=$(1) $(LAYOUT) flow/timing_model.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -h "^final:" $$log; \
+	done; done
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(1)/final/final.def -rd top=$(DESIGN) \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" \
 	  -rd allow_empty='fake.*' -rd out=$(1)/final/final.gds > $(1)/logs/merge_gds.log 2>&1 || (tail -20 $(1)/logs/merge_gds.log; exit 1)
@@ -154,7 +168,7 @@ define final_views
 endef
 
 $(FINAL)/final.gds: $(BUILD)/final.sums
-	$(call final_views,$(BUILD))
+	$(call final_views,$(BUILD),--base $(FINAL)/final.def)
 
 # Pictures of the routed block: the floorplan view for the README and the routed view for the run records.
 # The viewer's display controls need its GUI, which draws offscreen here.
@@ -165,7 +179,7 @@ picture: $(FINAL)/final.gds
 
 # Whole sign-off from the checkout: GDS, the project's own checks and the sign-off command. Each check runs
 # even when one before it fails, and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS := check-floorplan check-sources check-slvt check-topk scan-shift-final fourstate clock-figures
+OWN_CHECKS := check-floorplan check-sources check-slvt check-topk scan-shift-final fourstate clock-figures check-spares
 
 signoff: $(FINAL)/final.gds
 	@status=0; \
@@ -183,6 +197,8 @@ eco-signoff: $(ECO_BUILD)/final/final.gds
 	$(MAKE) --no-print-directory eco-synth || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || { echo "make eco-signoff: scan-shift-eco failed"; status=1; }; \
 	$(MAKE) --no-print-directory check-frozen || { echo "make eco-signoff: check-frozen failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-masks || { echo "make eco-signoff: eco-masks failed"; status=1; }; \
+	$(MAKE) --no-print-directory check-spares-eco || { echo "make eco-signoff: check-spares-eco failed"; status=1; }; \
 	$(MAKE) --no-print-directory eco-equivalence || { echo "make eco-signoff: eco-equivalence failed"; status=1; }; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
@@ -239,6 +255,55 @@ CELL_CLASS_DEFS := $(foreach stage,$(CELL_CLASS_STAGES),$(BUILD)/$(stage).def) $
 cell-classes: $(CELL_CLASS_DEFS)
 	python3 scripts/cell_classes.py --design $(DESIGN) --lef $(CELL_LEFS) --out $(BUILD)/cell_classes.txt \
 	  $(foreach stage,$(CELL_CLASS_STAGES),--stage $(stage)=$(BUILD)/$(stage).def) --stage final=$(FINAL)/final.def
+
+# Spare cells of the routed base layout against the group plan of the settings and the list written at their
+# insertion, read from a finished run
+.PHONY: check-spares check-spares-eco check-spares-fails
+SPARES_CHECK = python3 scripts/check_spares.py --lef $(CELL_LEFS) --settings flow/settings.tcl --sdc $(SDC_FILE) --spares $(BUILD)/spares.txt
+SPARE_FAILS := $(BUILD)/spare_fails
+
+check-spares: $(FINAL)/final.def
+	$(SPARES_CHECK) --base $(FINAL)/final.def
+
+# Spares of the ECO revision against the base: none added, removed, moved or resized, and each used one listed
+check-spares-eco: $(FINAL)/final.def $(ECO_BUILD)/final/final.def
+	$(SPARES_CHECK) --base $(FINAL)/final.def --eco $(ECO_BUILD)/final/final.def --list $(ECO_BUILD)/spare_use.txt
+
+# The check must refuse copies of the base layout without the group that alone covers the most cells, with one
+# spare resized and with one spare output on a net, and an ECO copy with one spare moved
+check-spares-fails: $(FINAL)/final.def
+	@mkdir -p $(SPARE_FAILS)
+	$(SPARES_CHECK) --base $(FINAL)/final.def > $(SPARE_FAILS)/base.log 2>&1 || true
+	@group=$$(sed -n 's/^spares: group \([0-9]*\) alone covers .*/\1/p' $(SPARE_FAILS)/base.log); \
+	test -n "$$group" || { tail -5 $(SPARE_FAILS)/base.log; echo "check-spares-fails: no group alone covers a cell"; exit 1; }; \
+	echo "check-spares-fails: taking out group $$group"; \
+	awk -v prefix="spare_g$${group}_" '/^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } !(inside && index($$2, prefix) == 1)' \
+	  $(FINAL)/final.def | sed -e "s/ ( spare_g$${group}_[^ ]* [^ ]* )//g" > $(SPARE_FAILS)/no_group.def
+	sed -e 's/^\( *- spare_g1_NAND2x1_0 \)NAND2x1_ASAP7_75t_L /\1NAND2x2_ASAP7_75t_L /' $(FINAL)/final.def > $(SPARE_FAILS)/resized.def
+	@grep -F -e "- spare_g1_NAND2x1_0 NAND2x2_ASAP7_75t_L " $(SPARE_FAILS)/resized.def
+	sed -e 's/^\( *- spare_g1_tie0 \)/\1( spare_g1_NAND2x1_0 Y ) /' $(FINAL)/final.def > $(SPARE_FAILS)/driven_output.def
+	@grep -F -e "- spare_g1_tie0 ( spare_g1_NAND2x1_0 Y ) " $(SPARE_FAILS)/driven_output.def | cut -c1-120
+	awk '$$2 == "spare_g1_INVx2_0" && $$6 == "(" { $$7 += 540 } { print }' $(FINAL)/final.def > $(SPARE_FAILS)/moved.def
+	@grep -F -e "- spare_g1_INVx2_0 " $(SPARE_FAILS)/moved.def
+	@base_cells=$$(sed -n 's/^spares: FAIL \([0-9]*\) placed standard cells lie further.*/\1/p' $(SPARE_FAILS)/base.log); \
+	for copy in no_group resized driven_output moved; do \
+	  case $$copy in \
+	    no_group) revision="--base $(SPARE_FAILS)/$$copy.def"; expected="placed standard cells lie further";; \
+	    resized) revision="--base $(SPARE_FAILS)/$$copy.def"; expected="spare_g1_NAND2x1_0 is NAND2x2_ASAP7_75t_L";; \
+	    driven_output) revision="--base $(SPARE_FAILS)/$$copy.def"; expected="spare_g1_NAND2x1_0 output Y is on net spare_g1_tie0";; \
+	    moved) revision="--base $(FINAL)/final.def --eco $(SPARE_FAILS)/$$copy.def"; expected="spare_g1_INVx2_0 moved";; \
+	  esac; \
+	  if $(SPARES_CHECK) $$revision > $(SPARE_FAILS)/$$copy.log 2>&1; then \
+	    echo "check-spares-fails: the check passed $$copy.def"; exit 1; fi; \
+	  grep -F "$$expected" $(SPARE_FAILS)/$$copy.log || { grep "FAIL" $(SPARE_FAILS)/$$copy.log; \
+	    echo "check-spares-fails: $$copy.def failed for another reason"; exit 1; }; \
+	  if [ $$copy = no_group ]; then \
+	    cells=$$(sed -n 's/^spares: FAIL \([0-9]*\) placed standard cells lie further.*/\1/p' $(SPARE_FAILS)/$$copy.log); \
+	    [ "$$cells" -gt "$${base_cells:-0}" ] || { echo "check-spares-fails: no more cells uncovered than in the base"; exit 1; }; \
+	  fi; \
+	  echo "check-spares-fails: $$copy.def is refused"; \
+	done
+	rm -f $(SPARE_FAILS)/*.def
 
 # The router's extraction of the final layout against sign-off's, net by net and in the timer
 parasitics-correlation: $(FINAL)/final.gds
@@ -342,37 +407,55 @@ eco-bench: eco-rtl
 eco-synth: eco-rtl
 	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_ROOT)/rtl BUILD_ROOT=$(ECO_ROOT)
 
-# ECO stage on the routed base database: the ECO logic is synthesized alone, joined to the base netlist at
-# the points that scripts/eco_points.py finds, placed and routed; only new cells and those in their way move
+# ECO stage on the routed base database as a metal-only change: the changed logic is synthesized onto the
+# spare types alone, each gate takes the nearest free spare of its type, and only the changed nets are routed,
+# among the other nets' wires held as they were
 eco: $(ECO_BUILD)/final/final.gds
 
-$(ECO_BUILD)/eco_logic.sums: eco/attn_eco_slots.sv tools/tools.mk FORCE
-	$(input_sums)
+ECO_SCRIPTS := scripts/eco_points.py scripts/eco_spares.py scripts/eco_wires.py scripts/spare_types.py
+ECO_FLOW := flow/eco.tcl flow/eco_route.tcl flow/eco_join.tcl flow/reports.tcl
 
-$(ECO_BUILD)/eco_logic.v: $(ECO_BUILD)/eco_logic.sums
-	@mkdir -p $(ECO_BUILD)/logs
-	$(ECO_SYNTH) -o $@ eco/attn_eco_slots.sv > $(ECO_BUILD)/logs/eco_logic.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_logic.log; exit 1)
-
-$(ECO_BUILD)/eco.sums: $(FINAL)/final.gds $(ECO_BUILD)/eco_logic.v scripts/eco_points.py flow/eco.tcl flow/reports.tcl $(ECO_EDIT_HOOK) $(FLOW_COMMON) FORCE
+$(ECO_BUILD)/eco.sums: $(FINAL)/final.gds eco/attn_eco_slots.sv $(ECO_SCRIPTS) $(ECO_FLOW) $(ECO_EDIT_HOOK) $(FLOW_COMMON) FORCE
 	$(input_sums)
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco.sums
 	@mkdir -p $(ECO_BUILD)/logs
 	python3 scripts/eco_points.py --netlist $(FINAL)/$(DESIGN).v --kit $(PLATFORM_DIR)/verilog/stdcell \
-	  --logic $(ECO_BUILD)/eco_logic.v --out $(ECO_BUILD)/points.tcl > $(ECO_BUILD)/logs/eco_points.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_points.log; exit 1)
+	  $(foreach lib,$(ECO_LOGIC_LIBS),--liberty $(lib)) --patch $(ECO_BUILD)/eco_patch.sv --out $(ECO_BUILD)/points.json \
+	  > $(ECO_BUILD)/logs/eco_points.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_points.log; exit 1)
+	$(ECO_SPARE_SYNTH) -o $(ECO_BUILD)/eco_mapped.v $(ECO_BUILD)/eco_patch.sv eco/attn_eco_slots.sv \
+	  > $(ECO_BUILD)/logs/eco_mapped.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_mapped.log; exit 1)
+	python3 scripts/eco_spares.py --mapped $(ECO_BUILD)/eco_mapped.v --points $(ECO_BUILD)/points.json --def $(FINAL)/final.def \
+	  --out $(ECO_BUILD)/edits.tcl > $(ECO_BUILD)/logs/eco_spares.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_spares.log; exit 1)
+	@tail -1 $(ECO_BUILD)/logs/eco_spares.log
 	@echo "layout: eco"
-	ECO_BASE_DB=$(FINAL)/final.odb ECO_POINTS=$(ECO_BUILD)/points.tcl BUILD_DIR=$(ECO_BUILD) \
+	ECO_BASE_DB=$(FINAL)/final.odb ECO_EDITS=$(ECO_BUILD)/edits.tcl BUILD_DIR=$(ECO_BUILD) \
 	  $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; exit 1)
-	@grep -h "^eco:\|^route:" $(ECO_BUILD)/logs/eco.log
+	@grep -h "^eco:" $(ECO_BUILD)/logs/eco.log
+	python3 scripts/eco_wires.py hold --def $(ECO_BUILD)/eco_patched.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --route $(ECO_BUILD)/eco_route_nets.txt --out $(ECO_BUILD)/eco_scratch.def
+	BUILD_DIR=$(ECO_BUILD) $(LAYOUT) flow/eco_route.tcl > $(ECO_BUILD)/logs/eco_route.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_route.log; exit 1)
+	@grep -h "^route:" $(ECO_BUILD)/logs/eco_route.log
+	python3 scripts/eco_wires.py splice --def $(ECO_BUILD)/eco_patched.def --routed $(ECO_BUILD)/eco_scratch_routed.def \
+	  --route $(ECO_BUILD)/eco_route_nets.txt --out $(ECO_BUILD)/eco_routed.def
+	BUILD_DIR=$(ECO_BUILD) $(LAYOUT) flow/eco_join.tcl > $(ECO_BUILD)/logs/eco_join.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_join.log; exit 1)
+	@grep -h "^route:" $(ECO_BUILD)/logs/eco_join.log
 
-$(ECO_BUILD)/final.sums: $(ECO_BUILD)/route.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/timing_model.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+$(ECO_BUILD)/final.sums: $(ECO_BUILD)/route.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/timing_model.tcl flow/merge_gds.py scripts/check_spares.py scripts/cell_classes.py $(FLOW_COMMON) FORCE
 	$(input_sums)
 
 $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final.sums
-	$(call final_views,$(ECO_BUILD))
+	$(call final_views,$(ECO_BUILD),--base $(FINAL)/final.def --eco $(ECO_BUILD)/final/final.def)
 
 clean:
 	rm -rf $(BUILD)
+
+# Masks that the ECO changes: shapes added and removed on each layer against the base layout, and the nets rerouted;
+# it fails if a cell, a place or a supply net differs
+.PHONY: eco-masks
+eco-masks: $(ECO_BUILD)/final/final.gds
+	python3 scripts/eco_masks.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(ECO_BUILD)/eco_masks.txt \
+	  $(FINAL)/final.def $(ECO_BUILD)/final/final.def
 
 # Macros, supply grid and registers of the ECO layout against the signed-off base layout
 .PHONY: check-frozen check-frozen-fails
@@ -407,7 +490,7 @@ ECO_RTL_FILES = $(ECO_ROOT)/rtl/attn_pkg.sv $(filter-out $(ECO_ROOT)/rtl/attn_pk
 
 eco-equivalence: eco-synth
 	@status=0; \
-	for step in eco-layout-equivalence eco-synthesis-equivalence; do \
+	for step in eco-layout-equivalence eco-synthesis-equivalence eco-patch-equivalence; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make eco-equivalence: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -415,27 +498,41 @@ eco-equivalence: eco-synth
 eco-layout-equivalence: $(ECO_BUILD)/final/final.gds $(ECO_BUILD)/synth/synth.v
 	$(call run_layout_equivalence,$(ECO_EQUIVALENCE)/$(ECO_LAYOUT_JOB),$(ECO_BUILD)/synth/synth.v,$(ECO_NETLIST),ECO layout against ECO synthesis)
 
+# The spares that the layout wires for the patch, against the patch logic that the ECO stage synthesized
+ECO_PATCH_JOB ?= patch
+eco-patch-equivalence: $(ECO_BUILD)/final/final.gds
+	@mkdir -p $(ECO_EQUIVALENCE)
+	python3 scripts/eco_extract.py --netlist $(ECO_NETLIST) --edits $(ECO_BUILD)/edits.tcl --points $(ECO_BUILD)/points.json \
+	  --out $(ECO_EQUIVALENCE)/$(ECO_PATCH_JOB)_wired.v
+	$(call run_patch_equivalence,$(ECO_EQUIVALENCE)/$(ECO_PATCH_JOB),$(ECO_EQUIVALENCE)/$(ECO_PATCH_JOB)_wired.v,$(ECO_BUILD)/eco_patch.sv eco/attn_eco_slots.sv,ECO patch as wired against the patch logic)
+
 eco-synthesis-equivalence: $(ECO_BUILD)/synth/synth.v
 	$(call run_synthesis_equivalence,$(ECO_EQUIVALENCE)/synthesis,$(ECO_BUILD)/synth,$(ECO_RTL_FILES),ECO synthesis against ECO RTL)
 
-# The layout step must refute a copy of the ECO netlist with the cell that drives tc_in_ready made an inverter, and
-# must not prove a copy whose first slot 6 capture gate is an OR. That gate loads u_gather.block_q[36], which no
-# reset sets, and the copy differs only when the register powers up at 1 and a whole group has passed, thousands of
-# cycles deep. Its proof therefore ends undecided rather than with a trace.
+# The layout step must refute a copy of the ECO netlist with the cell that drives tc_in_ready made an inverter.
+# The patch step must refute a copy with a spare in the fan-in of the selector's new list enable given the other
+# of NAND2 and NOR2, and one with an AND-OR or OR-AND spare there with two inputs exchanged. The whole design's
+# proof of such copies ends undecided, since the fault shows only after a score has passed the scorer.
 eco-equivalence-fails: $(ECO_BUILD)/final/final.gds
 	@mkdir -p $(ECO_EQUIVALENCE)
 	perl -0pe 's/^ \S+ (\S+) \((\s*)\.A\(([^()]*)\),(\s*)\.Y\(tc_in_ready\)\);/ INVx2_ASAP7_75t_L $$1 ($$2.A($$3),$$4.Y(tc_in_ready));/m' \
 	  $(ECO_BUILD)/final/$(DESIGN).v > $(ECO_EQUIVALENCE)/inverted_ready.v
 	@grep -B1 -F ".Y(tc_in_ready)" $(ECO_EQUIVALENCE)/inverted_ready.v | grep -F " INVx2_ASAP7_75t_L "
-	@$(MAKE) --no-print-directory eco-layout-equivalence ECO_NETLIST=$(ECO_EQUIVALENCE)/inverted_ready.v ECO_LAYOUT_JOB=inverted_ready \
-	  > $(ECO_EQUIVALENCE)/inverted_ready.log 2>&1; grep "^equivalence:" $(ECO_EQUIVALENCE)/inverted_ready.log
-	@grep -q "^equivalence: .*: FAIL, not equivalent" $(ECO_EQUIVALENCE)/inverted_ready.log || \
-	  { echo "eco-equivalence-fails: the layout step did not refute an inverted tc_in_ready"; exit 1; }
-	sed -e 's/^ AND2x2_ASAP7_75t_L eco_capture_0 / OR2x2_ASAP7_75t_L eco_capture_0 /' $(ECO_BUILD)/final/$(DESIGN).v > $(ECO_EQUIVALENCE)/or_capture.v
-	@grep -F " OR2x2_ASAP7_75t_L eco_capture_0 " $(ECO_EQUIVALENCE)/or_capture.v
-	@if $(MAKE) --no-print-directory eco-layout-equivalence ECO_NETLIST=$(ECO_EQUIVALENCE)/or_capture.v ECO_LAYOUT_JOB=or_capture; then \
-	  echo "eco-equivalence-fails: the layout step proved an OR in place of an AND"; exit 1; fi
-	@echo "eco-equivalence-fails: the inverted output is refuted and the changed capture gate is not proved"
+	python3 scripts/eco_mutant.py --kind function --edits $(ECO_BUILD)/edits.tcl --netlist $(ECO_BUILD)/final/$(DESIGN).v --out $(ECO_EQUIVALENCE)/wrong_function.v
+	python3 scripts/eco_mutant.py --kind swap --edits $(ECO_BUILD)/edits.tcl --netlist $(ECO_BUILD)/final/$(DESIGN).v --out $(ECO_EQUIVALENCE)/swapped_input.v
+	@status=0; \
+	for copy in inverted_ready:eco-layout-equivalence:ECO_LAYOUT_JOB wrong_function:eco-patch-equivalence:ECO_PATCH_JOB \
+	    swapped_input:eco-patch-equivalence:ECO_PATCH_JOB; do \
+	  name=$${copy%%:*}; step=$${copy#*:}; job=$${step#*:}; step=$${step%%:*}; \
+	  $(MAKE) --no-print-directory $$step ECO_NETLIST=$(ECO_EQUIVALENCE)/$$name.v $$job=$$name \
+	    > $(ECO_EQUIVALENCE)/$$name.log 2>&1; grep "^equivalence:" $(ECO_EQUIVALENCE)/$$name.log; \
+	  if grep -q "^equivalence: .*: FAIL, not equivalent" $(ECO_EQUIVALENCE)/$$name.log; then \
+	    echo "eco-equivalence-fails: $$name.v is refuted by $$step"; \
+	  else \
+	    echo "eco-equivalence-fails: FAIL, $$name.v is not refuted by $$step"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Hand-off views of both revisions for the chip, each in its own folder under build/handoff with a manifest
 .PHONY: handoff handoff-fails

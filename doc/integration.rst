@@ -11,6 +11,24 @@ connect either one in the same way. This document gives what you need to
 place, connect, time and test the block. The ports and their protocols are
 in the Melksham-ATTN interface document.
 
+Changes after release 1.1
+-------------------------
+
+The base layout now holds spare cells for metal-only ECOs, and the views
+of both revisions gain timing models of shift mode. For chip integration:
+
+* Each revision has timing models of shift mode at SS, TT and FF beside
+  the functional ones, which keep their names (section "Timing views").
+  You can time the chip's scan shift with them instead of the block's
+  netlist.
+* ``spares.csv`` lists the spare cells with their places and whether the
+  ECO revision uses them (section "Spare cells").
+* The spare flops are stitched into the scan chains, so each chain is
+  longer than in release 1.1. Take the lengths and the order from the
+  ``scan_chains.txt`` of the same hand-off.
+* The layout was rebuilt around the spares, so every view is new. Take
+  all the views of a revision from the same hand-off.
+
 Release 1.1: changes since release 1.0
 --------------------------------------
 
@@ -59,8 +77,12 @@ lists and scripts.
        the kit has no layouts for them.
    * - ``melksham_attn_SS_0p63V_100C.lib``, ``melksham_attn_TT_0p7V_25C.lib``,
        ``melksham_attn_FF_0p77V_0C.lib``
-     - Timing models, one for each corner, named by the conditions of the
-       kit's Liberty for that corner.
+     - Timing models of functional mode, one for each corner, named by the
+       conditions of the kit's Liberty for that corner.
+   * - ``melksham_attn_shift_SS_0p63V_100C.lib``,
+       ``melksham_attn_shift_TT_0p7V_25C.lib``,
+       ``melksham_attn_shift_FF_0p77V_0C.lib``
+     - Timing models of shift mode, named in the same way.
    * - ``melksham_attn.v``
      - Logical netlist, flat, with escaped names, without fill and taps.
    * - ``melksham_attn_physical.v``
@@ -77,6 +99,9 @@ lists and scripts.
        position, pin, layer, x and y in um).
    * - ``scan_chains.txt``
      - The scan chains and the order of their flops (section "Scan").
+   * - ``spares.csv``
+     - The spare cells with their type, place, orientation and use (section
+       "Spare cells").
    * - ``eco_changes.txt``, ``eco/`` (ECO revision only)
      - The cells added, removed, moved and resized and the nets new,
        removed, reconnected and rerouted, found by comparing the final DEF
@@ -84,7 +109,8 @@ lists and scripts.
        and the RTL patch.
    * - ``manifest.txt``
      - The commit, the checksum of the final database, the sign-off status
-       of the run that judged it, and a sha256 line for every other file.
+       of the run that judged it, the spare counts with the verdict of the
+       spare check, and a sha256 line for every other file.
 
 Checking a delivery
 ~~~~~~~~~~~~~~~~~~~
@@ -366,29 +392,50 @@ VDD row 50 um above the south edge               +23.93  2.14% / 0.77%   2.14% /
 Timing views
 ------------
 
-The timing models describe the block at its pins for functional mode. Each
-one is written in a session that loads only its own corner's libraries, so
-that every corner carries its own clock-to-output delays. The corners are
-those of the kit's Liberty operating conditions:
+The timing models describe the block at its pins, one for each mode and
+corner. Each one is written in a session that loads only its own corner's
+libraries and its own mode's constraints, so that every corner carries its
+own clock-to-output delays. The corners are those of the kit's Liberty
+operating conditions:
 
-=================================== ===================== =======================
-File                                Kit conditions        Library name inside
-=================================== ===================== =======================
-``melksham_attn_SS_0p63V_100C.lib`` PVT_0P63V_100C,       ``melksham_attn_slow``
-                                    0.63 V, 100 C
-``melksham_attn_TT_0p7V_25C.lib``   PVT_0P7V_25C,         ``melksham_attn_typical``
-                                    0.7 V, 25 C
-``melksham_attn_FF_0p77V_0C.lib``   PVT_0P77V_0C,         ``melksham_attn_fast``
-                                    0.77 V, 0 C
-=================================== ===================== =======================
+.. list-table::
+   :header-rows: 1
+   :widths: 42 22 36
 
-To time the block's netlist itself, for instance in shift mode, read
-``melksham_attn.v``, then ``melksham_attn.spef``, then the mode's SDC. The
-SDC names registers and pins of the netlist, so it cannot come first. Load
-the kit's LVT and SLVT standard-cell Liberty of the corner, its RVT buffer
-Liberty for the driving cell, and the Liberty of the four macros. The SDC
-names the driving cell without a library, so a session with any one corner
-finds it. The clocks are propagated.
+   * - Files, functional and shift mode
+     - Kit conditions
+     - Library names inside
+   * - ``melksham_attn_SS_0p63V_100C.lib``,
+       ``melksham_attn_shift_SS_0p63V_100C.lib``
+     - PVT_0P63V_100C, 0.63 V, 100 C
+     - ``melksham_attn_slow``, ``melksham_attn_shift_slow``
+   * - ``melksham_attn_TT_0p7V_25C.lib``,
+       ``melksham_attn_shift_TT_0p7V_25C.lib``
+     - PVT_0P7V_25C, 0.7 V, 25 C
+     - ``melksham_attn_typical``, ``melksham_attn_shift_typical``
+   * - ``melksham_attn_FF_0p77V_0C.lib``,
+       ``melksham_attn_shift_FF_0p77V_0C.lib``
+     - PVT_0P77V_0C, 0.77 V, 0 C
+     - ``melksham_attn_fast``, ``melksham_attn_shift_fast``
+
+The shift models are made under the shift constraints, which hold
+``scan_en`` at 1 (section "Shift mode"). A model carries the block's own
+delays and checks at its pins, while the clock periods and port budgets
+come from the chip's constraints. The shift models therefore differ from
+the functional ones only where holding ``scan_en`` at 1 changes a path
+inside the block. Chiefly, ``scan_en`` has a capacitance and no timing arc
+in them, so hold it at 1 for the whole of shift and take its timing from
+the functional models. ``make handoff`` refuses a model of either mode
+unless every ``scan_in`` pin has a setup and a hold check and every
+``scan_out`` pin a clock-to-output arc on the clock and edge of its chain.
+
+To time the block's netlist itself, read ``melksham_attn.v``, then
+``melksham_attn.spef``, then the mode's SDC. The SDC names registers and
+pins of the netlist, so it cannot come first. Load the kit's LVT and SLVT
+standard-cell Liberty of the corner, its RVT buffer Liberty for the driving
+cell, and the Liberty of the four macros. The SDC names the driving cell
+without a library, so a session with any one corner finds it. The clocks
+are propagated.
 
 ``make handoff`` times the netlist with each standalone SDC and with the
 project's constraints, at SS, TT and FF together and at each corner alone,
@@ -401,16 +448,15 @@ check.
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-* The timing models are made in functional mode only. There is no model of
-  shift mode, so time shift with the netlist, the SPEF and the shift SDC.
+* The shift models cover shift alone. A capture cycle is a functional
+  cycle with ``scan_en`` at 0, which the functional models cover.
 * When it writes the models, the layout tool warns that they leave out path
   exceptions with ``-through`` or ``-to``. In the block's constraints these
   are the bounds of ``scan_en`` into the other clock's registers and the
   bounds of the crossings into their synchronizers. The models can be
   pessimistic or optimistic on those paths.
-* The library names inside the models stay ``melksham_attn_slow``,
-  ``melksham_attn_typical`` and ``melksham_attn_fast`` whatever the file
-  is called.
+* The library names inside the models stay those of the table above
+  whatever the file is called.
 * The kit's Liberty of the macros is typical only (operating conditions
   ``tt_1.0_25.0``, stated as 0.7 V and 25 C), and the models use it at every
   corner. Timing through the macros is therefore an estimate in every
@@ -490,13 +536,61 @@ The shift constraints time both clocks at 10 ns with ``scan_en`` held at 1,
 a setup uncertainty of 35 ps and a hold uncertainty of 8 ps on both clocks,
 and the scan budgets of the section "Port budgets". In functional mode
 ``scan_en`` is left free, so that the paths of a capture cycle are timed as
-well.
+well. The shift timing models are made under these constraints (section
+"Timing views").
 
 The shift simulation passed through 20 of 20 chains of the routed base
 netlist (``make scan-shift-final``) and of the ECO netlist (``make
 scan-shift-eco``) in the release runs at cfec6f9 and 0b63faa. The ECO run found every macro enable low
 during shift, and so does the shift simulation of the stitched base netlist
 that CI runs (``make scan-shift``). Scan capture has not been simulated.
+
+Spare cells
+-----------
+
+The base layout holds groups of spare cells for metal-only ECOs, spread
+over the core by the rules of the specification, section "Spare cells". A
+group contains one tie cell, ``TIELOx1_ASAP7_75t_L``, and 13 spare cells of
+the kit's LVT flavor: two each of ``INVx2``, ``NAND2x1`` and ``NOR2x1`` and
+one each of ``BUFx2``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1``,
+``HB1xp67`` and ``SDFHx1``. Group ``N`` names its tie cell
+``spare_gN_tie`` and its spares ``spare_gN_TYPE_k``, for example
+``spare_g12_NAND2x1_1``.
+
+A free spare has every input on its group's tie net, which holds it low,
+and its output open. The spare flop is the exception. Its clock pin is on
+the clock tree of the registers nearest to it, its scan enable on
+``scan_en``, and it is stitched into the scan chain of its stripe, so it
+shifts like every other flop while its D input stays tied. The spares are
+in both netlists, the GDS and the timing models like any other cell.
+
+``spares.csv`` lists every spare cell of the revision, its tie cell apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - ``instance``
+     - Instance name.
+   * - ``type``
+     - Kit cell without its ``_ASAP7_75t_L`` suffix, for example ``AO21x1``.
+   * - ``x_um``, ``y_um``
+     - Placement origin in um from the die's south-west corner, as the DEF
+       gives it.
+   * - ``orientation``
+     - Orientation in the row, ``N`` or ``FS``.
+   * - ``state``
+     - ``used`` or ``free``.
+
+A spare is used once an input has left its group's tie net or its output
+drives a net. A spare flop is used once its D input has left the tie net,
+and in the ECO revision also when its scan enable moves or its output gains
+a load against the base. Every spare of the base revision is free, and the
+ECO revision's table marks the spares that the ECO uses. The table comes
+from the spare check of the final DEF, whose verdict the manifest's
+``spares`` line gives.
 
 ECO revision
 ------------

@@ -327,6 +327,69 @@ IR analysis. For static IR drop each
 macro 1.5 mW, and the drop must stay within 3% of the supply on each
 rail.
 
+Spare cells
+-----------
+
+The base layout holds groups of spare cells so that a later logic change
+can be made in metal alone. Every group has the same make-up, listed
+below, with a tie cell (``TIELOx1``) whose net holds every spare input
+low. The outputs are left open. The kit has no 2-input multiplexer, so
+the AO22 with the group's inverter on its select serves as one.
+
+=============== ===== ===============================================
+Cell            Count Use
+=============== ===== ===============================================
+INVx2           2     inverter, mux select
+BUFx2           1     buffer, repeater
+NAND2x1         2     NAND2
+NOR2x1          2     NOR2
+AO21x1          1     AND-OR
+OA21x2          1     OR-AND
+AO22x1          1     2-input multiplexer with an inverter
+XOR2x1          1     XOR2, compare
+HB1xp67         1     hold delay
+SDFHx1          1     register
+TIELOx1         1     tie of the group's inputs
+=============== ===== ===============================================
+
+A group takes 1.50 um2 and 5.6 um of row. Its make-up follows from the
+ECO that is known and from what a control fix usually needs. Mapped onto
+these types alone, the known ECO (section "ECO revision") takes about 55
+gates: inverters, NAND2 and NOR2 are about two thirds of them, the rest
+AND-OR gates and one XOR2, so a group holds two of each of the first
+three. A fix that is not yet known is assumed to be a few gates and a
+register near its logic, so every group holds one of each other type and
+a scan flip-flop.
+
+At least 1% of the routed standard cells (taps and fill apart) must be
+spares, and every placed standard cell must lie within 30 um (Manhattan)
+of a complete group, measured to the group's farthest cell. The groups
+are placed after the first global placement, by query of that placement:
+
+- on a 22 um grid over the core, where a standard cell stands within
+  10 um of the grid point, so that no group lands on a macro;
+- on a 12 um grid over the middle 80% of the registers of the selector
+  (``u_topk``) and of the gather sequencer (``u_engine.u_gather``
+  without its channels and operand registers), where the known ECO
+  lands;
+- wherever a sample of the rows (every eighth row, every 3 um) still
+  lies more than 22 um from a group, so that the cells that the clock
+  tree and the repairs add later in the bank channels are covered too.
+
+The 8 um between the 22 um reach and the 30 um bar are left for the
+legalization, which spreads a group over a few microns. Groups stand at
+least 8 um apart. The flow reports the counts, and the spare check
+(``make check-spares``) holds the routed layout to the bar.
+
+A spare flip-flop has its data input tied, its scan enable on
+``scan_en`` and its clock on the clock port of the nearest scan
+flip-flop's domain, so that the tree builder gives it a leaf of that
+clock. The chains are stitched by place as for every other register, so
+each spare flip-flop sits in a chain of its own domain and the 20 chains
+stay balanced. Spares are ``dont_touch``: repair, sizing and the tree
+builder leave them alone, and the flip-flops are set so once the tree is
+built, since the tree builder must be free to connect them.
+
 Floorplan
 ---------
 

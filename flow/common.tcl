@@ -74,3 +74,12 @@ proc u_order {units} {
   set east [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
   concat $west $east
 }
+
+# Lift or restore the dont_touch of the spare flops, which the scan stitching and hold repair must reach
+proc spare_flops_free {free} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g*_SDF* [$inst getName]]} {
+      $inst setDoNotTouch [expr {!$free}]
+    }
+  }
+}

@@ -1,173 +1,191 @@
-# ECO revision on the routed base database
+# ECO revision on the base layout's spares
 
 source flow/settings.tcl
 source flow/common.tcl
-source flow/reports.tcl
 
 # Read the signed-off base database
-set ::clock_tree_built 1
 set_thread_count $thread_count
-read_libraries
 read_db $::env(ECO_BASE_DB)
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Record where every base cell stands, to count the cells that the edit adds and moves
-set base_places [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    continue
+# Find an instance or net by its netlist name; the database escapes the brackets of flattened names
+proc find_object {kind name} {
+  global block
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
   }
-  dict set base_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {$object eq "NULL"} { error "eco: no [string tolower $kind] $name" }
+  return $object
 }
-puts "eco: [dict size $base_places] base cells without fill"
 
-# Open the edit session before the edits, with the layout tool's own steps from ECO_EDIT_HOOK
-source $::env(ECO_EDIT_HOOK)
-eco_open_edits
-
-# Add the ECO logic with its own nets
-source $::env(ECO_POINTS)
-foreach net $eco_nets {
-  make_net $net
+# Keep the names of the nets whose pins change, and of those that lose a pin, whose wires go
+set changed [dict create]
+set losing [dict create]
+proc mark {net {lost 0}} {
+  global changed losing
+  if {$net eq "NULL"} return
+  dict set changed [$net getName] 1
+  if {$lost} { dict set losing [$net getName] 1 }
 }
-foreach cell $eco_cells {
-  lassign $cell name master pins
-  make_instance $name $master
-  dict for {pin net} $pins {
-    if {[connect_pin $net $name/$pin] != 1} {
-      error "eco: cannot connect $name/$pin to $net"
-    }
+
+# Move a pin to a net, made if it is new. The spares and their tie nets are dont_touch, which the edit lifts
+# and then puts back.
+proc move_pin {iterm net_name} {
+  global block
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    mark $old 1
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_kept
   }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+    mark $net 1
+  }
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $kept
+  mark $net
+  return $old
 }
-puts "eco: [llength $eco_cells] cells of ECO logic added"
 
-# Move the selector's list enable to the ECO logic
+# Read the edits
+source $::env(ECO_EDITS)
+
+# Wire the spares that the patch uses in place of their ties
+set used {}
+foreach spare $eco_spares {
+  lassign $spare name master gate pins
+  set inst [find_object Inst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "eco: $name is [[$inst getMaster] getName], not $master"
+  }
+  dict for {pin net_name} $pins {
+    if {$net_name eq "tie"} continue
+    move_pin [$inst findITerm $pin] $net_name
+  }
+  lappend used $name
+}
+puts "eco: [llength $used] spares wired for the patch"
+
+# Move the selector's list enable and the slot 6 and 7 registers' data to the patch
 set old_nets {}
 foreach move $eco_moves {
-  lassign $move inst pin net
-  set iterm [[$block findInst $inst] findITerm $pin]
-  set old_net [[$iterm getNet] getName]
-  lappend old_nets $old_net
-  disconnect_pin $old_net $inst/$pin
-  if {[connect_pin $net $inst/$pin] != 1} {
-    error "eco: cannot connect $inst/$pin to $net"
+  lassign $move inst_name pin net_name
+  lappend old_nets [move_pin [[find_object Inst $inst_name] findITerm $pin] $net_name]
+}
+foreach register $eco_registers {
+  lassign $register inst_name net_name
+  lappend old_nets [move_pin [[find_object Inst $inst_name] findITerm D] $net_name]
+}
+puts "eco: [llength $eco_moves] enable pins and [llength $eco_registers] register inputs moved to the patch"
+
+# Find each group's tie net by place
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_tie [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend ties [list $x $y [[$inst findITerm L] getNet]]
   }
 }
-puts "eco: [llength $eco_moves] pins moved to the ECO logic"
-
-# Give the slot 6 and 7 registers copies of their capture muxes that take the ECO logic's values
-foreach copy $eco_copies {
-  lassign $copy register name master pins net
-  make_net $net
-  make_instance $name $master
-  dict for {pin input_net} $pins {
-    if {[connect_pin $input_net $name/$pin] != 1} {
-      error "eco: cannot connect $name/$pin to $input_net"
+proc nearest_tie {inst} {
+  global ties
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance ""
+  foreach tie $ties {
+    set distance [expr {abs([lindex $tie 0] - $x) + abs([lindex $tie 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $tie 2]
+      set best_distance $distance
     }
   }
-  connect_pin $net $name/Y
-  set old_net [[[$block findInst $register] findITerm D] getNet]
-  lappend old_nets [$old_net getName]
-  disconnect_pin [$old_net getName] $register/D
-  if {[connect_pin $net $register/D] != 1} {
-    error "eco: cannot connect $register/D to $net"
-  }
+  return $best
 }
-puts "eco: [llength $eco_copies] capture muxes copied"
 
-# Remove the inverters and buffers that the moved pins left without a load
-set removed {}
-set pending [lsort -unique $old_nets]
+# Leave the gates that lost every load in place, their inputs tied low and their outputs open, so that no
+# cell layer changes; their input nets may lose their last load in turn
+set tied {}
+set pending {}
+foreach net $old_nets {
+  if {$net ne "NULL"} { lappend pending [$net getName] }
+}
 while {[llength $pending] > 0} {
   set net [$block findNet [lindex $pending 0]]
   set pending [lrange $pending 1 end]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads 0
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
   set driver ""
+  set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      set driver $iterm
     } else {
       incr loads
     }
   }
-  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
-    continue
+  if {$loads > 0 || $driver eq ""} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|TIE|ICG)} [$master getName]] || [string match spare_* [$inst getName]]} continue
+  set tie [nearest_tie $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set input [$iterm getNet]
+    if {$input eq "NULL"} continue
+    mark $input 1
+    $iterm disconnect
+    $tie setDoNotTouch 0
+    $iterm connect $tie
+    $tie setDoNotTouch 1
+    mark $tie
+    lappend pending [$input getName]
   }
-  if {![regexp {^(INVx|BUFx|HB[0-9]x)} [[$driver getMaster] getName]]} {
-    continue
-  }
-  set input_net [[$driver findITerm A] getNet]
-  lappend removed [$driver getName]
-  odb::dbInst_destroy $driver
+  $driver disconnect
+  dict unset changed [$net getName]
   odb::dbNet_destroy $net
-  if {$input_net ne "NULL"} {
-    lappend pending [$input_net getName]
-  }
+  lappend tied [$inst getName]
 }
-puts "eco: [llength $removed] cells without a load removed: $removed"
+puts "eco: [llength $tied] cells without a load left in place, tied: $tied"
 
-# Place the new cells beside their pins and route the changed nets
-eco_place_edits $extraction_rules
-
-# Finish the routes, then fill the rows and join the fill to the supplies
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $route_time_limit -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Count the cells added and moved against the base
-set added 0
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
+# Take the wires off every net that lost a pin, and list the changed nets for the router. A net that only
+# gains a pin keeps its wire, to which the router adds a branch.
+set route_list [open $build_dir/eco_route_nets.txt w]
+set rerouted 0
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins == 0} {
+    odb::dbNet_destroy $net
     continue
   }
-  set name [$inst getName]
-  if {![dict exists $base_places $name]} {
-    incr added
-    continue
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [dict exists $losing $name]} {
+    odb::dbWire_destroy $wire
   }
-  lassign [dict get $base_places $name] location orient master
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    incr moved
-  }
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
+  if {$pins > 1} {
+    puts $route_list $name
+    incr rerouted
   }
 }
-set counts [open $build_dir/eco_cells.txt w]
-puts $counts "added $added\nremoved [llength $removed]\nmoved $moved\nresized $resized"
-close $counts
-puts "eco: $added cells added (at most 150), [llength $removed] removed, $moved moved (at most 400), $resized resized"
+close $route_list
+puts "eco: [dict size $changed] nets changed, $rerouted to route"
 
-# Count the router's markers that are left
-set markers 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set report [open $build_dir/route_drc.rpt]
-  while {[gets $report line] >= 0} {
-    if {[string match "*violation type*" $line]} { incr markers }
-  }
-  close $report
-}
-puts "route: $markers router markers left"
-
-# Save the routed ECO database for the final views
-save_stage route
-
-# Time the extracted routes
-set_extraction_rules_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-report_stage_timing route extracted
-report_port_skew route
-report_cell_count route
+# Write the patched layout, every other wire as it was
+set changes [open $build_dir/eco_changes.txt w]
+puts $changes "spares_used [llength $used]\nnets_routed $rerouted\ncells_tied [llength $tied]"
+puts $changes "used $used\ntied $tied"
+close $changes
+write_def $build_dir/eco_patched.def

@@ -27,7 +27,9 @@ repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
 unset_dont_use $hold_cells
 macro_hold_margin 1
+spare_flops_free 1
 repair_timing -hold -hold_margin $hold_margin
+spare_flops_free 0
 macro_hold_margin 0
 set_dont_use $dont_use_cells
 detailed_placement

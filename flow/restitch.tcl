@@ -79,11 +79,23 @@ set report [open $build_dir/scan_chains_cts.txt w]
 set all_hops 0
 dict for {chain flops} $chains {
   set head [[[lindex $flops 0] findITerm SI] getNet]
+
+  # Find the first buffer of the chain's scan-out path, walking back from the port, because repair may have
+  # replaced the stitched scan-out buffer by a string of its own
   set out_buffer ""
-  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
-    if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} { set out_buffer [$iterm getInst] }
+  set net [[$block findBTerm scan_out\[$chain\]] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set out_buffer $driver
+    set net [[$driver findITerm A] getNet]
   }
-  if {$out_buffer eq ""} { error "restitch: chain $chain ends on no scan-out buffer" }
+  if {$out_buffer eq "" || $net ne [[[lindex $flops end] findITerm QN] getNet]} {
+    error "restitch: chain $chain ends on no scan-out buffer"
+  }
 
   # Group the chain's flops by the clock net on their clock pins
   set groups {}
@@ -142,6 +154,24 @@ dict for {chain flops} $chains {
     error "restitch: chain $chain has [llength $ordered] of its [llength $flops] flops"
   }
 
+  # Keep spare flops off the chain's ends, where they would count as port registers, by moving each inward past
+  # the first register (and the second stage riding behind it)
+  foreach end {head tail} {
+    if {$end eq "tail"} { set ordered [lreverse $ordered] }
+    set spares_moved {}
+    while {[llength $ordered] > 2 && [string match spare_g* [[lindex $ordered 0] getName]]} {
+      lappend spares_moved [lindex $ordered 0]
+      set ordered [lrange $ordered 1 end]
+    }
+    if {[llength $spares_moved]} {
+      set at 1
+      if {$end eq "head" && [dict exists $riders [[lindex $ordered 0] getName]]} { set at 2 }
+      if {$end eq "tail" && [dict exists $riders [[lindex $ordered 1] getName]]} { set at 2 }
+      set ordered [linsert $ordered $at {*}$spares_moved]
+    }
+    if {$end eq "tail"} { set ordered [lreverse $ordered] }
+  }
+
   # Link the chain again from its head net through the inverting outputs to its scan-out buffer
   foreach inst $flops { [$inst findITerm SI] disconnect }
   set previous $head
@@ -155,8 +185,11 @@ dict for {chain flops} $chains {
     set last_clock $clock
     puts $report "$chain [$inst getName]"
   }
+  set kept [$out_buffer isDoNotTouch]
+  $out_buffer setDoNotTouch 0
   [$out_buffer findITerm A] disconnect
   [$out_buffer findITerm A] connect $previous
+  $out_buffer setDoNotTouch $kept
   incr all_hops $hops
   puts "restitch: chain $chain, [llength $ordered] flops in [dict size $groups] clock groups, $hops hops between groups"
 }

@@ -82,7 +82,13 @@ while {[dict size $short] > 0 && $round < 3} {
   eco_open_edits
   dict for {name pin} $short {
     set index [regsub -all {[^A-Za-z0-9]+} $name _]
+
+    # Lift a spare flop's dont_touch while its scan input gets the delay cell, which leaves the flop itself as it was
+    set load [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]]
+    set kept [expr {$load ne "NULL" && [$load isDoNotTouch]}]
+    if {$kept} { $load setDoNotTouch 0 }
     insert_buffer -buffer_cell $signoff_hold_cell -load_pins $pin -buffer_name ${index}_hold_pad -net_name ${index}_hold_padded
+    if {$kept} { $load setDoNotTouch 1 }
   }
   puts "route: round $round, [dict size $short] delay cells put ahead of the short ends: [dict keys $short]"
   eco_place_edits $extraction_rules

@@ -127,3 +127,35 @@ set route_slew_margin 20
 set route_cap_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Spare cells (specification, section "Spare cells"). A group holds the types that an ECO of the control
+# logic needs: two of the inverter, NAND2 and NOR2 that most mappings use, and one buffer, AND-OR, OR-AND,
+# AO22 (the 2-input multiplexer with the group's inverter on its select, since the kit has no MUX2), XOR2,
+# hold delay cell and scan flop, with a tie cell whose net holds every input low.
+set spare_group {
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AO21x1_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+# A 22 um grid leaves every point within 22 um (Manhattan) of a grid point. Groups are added wherever a sample
+# of the rows (every eighth row, every 3 um) lies further than 22 um from one, so that the cells that the tree
+# and the repairs put into the bank channels later are covered too. Legalization spreads a group over a few
+# microns, which the 30 um bar of the specification leaves room for.
+set spare_pitch 22.0
+set spare_cover_reach 22.0
+set spare_sample_rows 8
+set spare_sample_step 3.0
+set spare_cover_snap 6.0
+# A grid point counts only where a standard cell stands within 10 um, so that no group lands on a macro, and
+# two groups stand at least 8 um apart
+set spare_anchor_reach 10.0
+set spare_anchor_spacing 8.0
+# The planned ECO lands in the selector and the gather sequencer: a 12 um grid over the middle 80% of their
+# named cells (the registers), the gather unit's 16 channels and operand registers (its datapath) apart
+set spare_dense_units {
+  selector {u_topk.*}
+  gather_sequencer {u_engine.u_gather.* *.g_channel* *.operand_q*}
+}
+set spare_unit_share 0.1
+set spare_dense_pitch 12.0
+set spare_query_bin 6.0

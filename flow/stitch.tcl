@@ -39,7 +39,7 @@ proc pin_net {iterm name} {
 }
 
 # Read the first global placement
-load_stage global_place
+load_stage spares
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $scan_buffer]
 
@@ -118,6 +118,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   [$buffer findITerm Y] connect $scan_out_net
   $buffer setLocation {*}[[lindex $flops end] getLocation]
   $buffer setPlacementStatus PLACED
+
+  # Keep the buffer through repair, which otherwise may drive the port from a functional inverter on the
+  # flop's output, where the stitching after the clock tree cannot find the chain's end
+  $buffer setDoNotTouch 1
   puts "scan: chain $chain, [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 close $report
@@ -135,6 +139,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+
+# Keep the spare flops, now in their chains, out of repair and sizing
+spare_flops_free 0
 
 # Legalize, so that the checks see every cell on its row
 detailed_placement

@@ -8,10 +8,12 @@ import sys
 
 # Rules in the order they are tried: class, rule, what is matched and the pattern.
 # Names go before hold-cell masters, because hold repair resizes port and repair buffers into hold cells.
+# Spares go before the tie cells, scan flops and hold cells, whose masters they share.
 RULES = [
     ("macros", "LEF class BLOCK (the SRAM macros)", "lef", r"^BLOCK$"),
     ("fill", "LEF class CORE SPACER (FILLER*, filler_placement in route.tcl)", "lef", r"^CORE SPACER$"),
     ("taps", "LEF class CORE WELLTAP (TAPCELL*, tapcell in floorplan.tcl: TAP_TAPCELL_ROW_*, PHY_EDGE_ROW_*)", "lef", r"^CORE WELLTAP$"),
+    ("spares", "name spare_gN_TYPE_K or spare_gN_tie (spares.tcl), spare cells and their groups' tie cells", "name", r"^spare_g\d+_(tie|[A-Za-z0-9]+_\d+)$"),
     ("tie cells", "LEF class CORE TIEHIGH or TIELOW (TIEHI*, TIELO*), from synthesis or added by repair_design beside their loads", "lef", r"^CORE TIE(HIGH|LOW)$"),
     ("clock gates", "master ICG* (synthesis, clockgate$_N)", "master", r"^ICG"),
     ("scan flops", "master SDF* (scan.tcl swaps every flop for its scan twin)", "master", r"^SDF"),
@@ -28,10 +30,11 @@ RULES = [
     ("hold buffers and delay cells", "master HB* or DLY* under a name that no rule above knows", "master", r"^(HB|DLY)"),
 ]
 RULES = [(label, rule, field, re.compile(pattern)) for label, rule, field, pattern in RULES]
-CELL_CLASSES = [
+DESIGN_CLASSES = [
     "synthesized logic", "scan flops", "plain flops and latches", "clock gates", "clock tree",
     "hold buffers and delay cells", "port buffers", "setup and slew repair", "tie cells", "remainder",
 ]
+CELL_CLASSES = DESIGN_CLASSES + ["spares"]
 PHYSICAL_CLASSES = ["taps", "fill", "macros"]
 HOLD_MASTER = re.compile(r"^(HB|DLY)")
 
@@ -127,7 +130,7 @@ def count_stage(stage, lines, source, masters):
         cells[label] += 1
         area[label] += master_area
         rule_hits[rule] += 1
-        if label not in ("hold buffers and delay cells", "remainder") and HOLD_MASTER.match(master):
+        if label not in ("hold buffers and delay cells", "remainder", "spares") and HOLD_MASTER.match(master):
             hold_masters[label] += 1
         if label == "remainder":
             remainder[master].append(name)
@@ -146,7 +149,7 @@ def count_stage(stage, lines, source, masters):
 def render(design, stages, results):
     """Table of counts and areas with a column per stage, the rules and the remainder."""
     out = []
-    label_width = 30
+    label_width = 36
     column = 20
     out.append(f"Cells of {design} by class, from the DEF of each stage (area in um2 from the LEF sizes)")
     out.append("")
@@ -163,8 +166,10 @@ def render(design, stages, results):
             text += f"{count:>9}{area:>11.1f}"
         out.append(text)
 
-    for label in CELL_CLASSES:
+    for label in DESIGN_CLASSES:
         row(label, [label])
+    row("cells without spares, taps and fill", DESIGN_CLASSES)
+    row("spares", ["spares"])
     row("cells without taps and fill", CELL_CLASSES)
     for label in PHYSICAL_CLASSES:
         row(label, [label])

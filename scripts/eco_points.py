@@ -3,6 +3,8 @@
 
 import argparse
 import collections
+import gzip
+import json
 import os
 import re
 import sys
@@ -97,8 +99,9 @@ def main():
     parser = argparse.ArgumentParser(description="Find the ECO revision's connection points in the base netlist")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--logic", required=True, help="synthesized netlist of the ECO logic")
-    parser.add_argument("--out", required=True, help="Tcl file of the points")
+    parser.add_argument("--liberty", action="append", default=[], help="Liberty file with the capture muxes' functions")
+    parser.add_argument("--patch", required=True, help="SystemVerilog file of the patch logic to write")
+    parser.add_argument("--out", required=True, help="JSON file of the points")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.kit)
@@ -182,60 +185,69 @@ def main():
                                                  for pin, net in gate.pins.items() if pin != "Y"}))
             print("eco: %s takes %s on %s of a copy of %s" % (register, port, "/".join(selection), gate.name))
 
-    # Name the ECO logic's cells and nets for the base design
-    with open(arguments.logic) as handle:
-        logic_text = re.sub(r"/\*.*?\*/|//[^\n]*", "", handle.read(), flags=re.S)
-    logic_cells, logic_aliases = parse_netlist(logic_text)
-    if logic_aliases:
-        sys.exit("eco: the ECO logic netlist has assigns, which this script does not place")
-    declared = {}
-    for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", logic_text, re.M):
-        for name in names.split(","):
-            declared[name.strip()] = direction
-    def base_net(net):
-        port = re.sub(r"\[\d+\]$", "", net)
-        if declared.get(port) == "input":
-            if net not in inputs:
-                sys.exit("eco: no connection point for the ECO logic's input %s" % net)
-            return inputs[net]
-        if declared.get(port) == "output":
-            return "eco_" + re.sub(r"\[(\d+)\]$", r"_\1", net)
-        return "eco_slots_net" + re.sub(r"\W", "", net)
-    cells = []
-    for cell in logic_cells:
-        pins = {pin: base_net(net) for pin, net in cell.pins.items()}
-        cells.append(("eco_slots" + re.sub(r"\W", "", cell.name), cell.cell, pins))
-    outputs = sorted({net for _, _, pins in cells for net in pins.values() if net.startswith("eco_")})
-    ports = [move[2] for move in moves]
-    ports += [net[1] for _, _, pins in clones for net in pins.values() if isinstance(net, tuple)]
-    for port in ports:
-        if base_net(port) not in outputs:
-            sys.exit("eco: no ECO logic drives %s" % port)
-    print("eco: %d cells of ECO logic" % len(cells))
-
-    # Write the points
-    with open(arguments.out, "w") as out:
-        out.write("# ECO connection points written by scripts/eco_points.py from %s\n" % arguments.netlist)
-        out.write("set eco_inputs {\n")
+    # Write the changed logic as one module over the base nets, the ECO logic and a copy of each capture mux's
+    # function, for synthesis onto the spare types alone
+    functions = liberty_functions(arguments.liberty)
+    base_inputs = {}
+    def patch_net(net):
+        if isinstance(net, tuple):
+            return net[1]
+        if net not in base_inputs:
+            base_inputs[net] = "base_%d" % len(base_inputs)
+        return base_inputs[net]
+    for net in inputs.values():
+        patch_net(net)
+    captures = []
+    for index, (register, master, pins) in enumerate(clones):
+        function = functions.get(master)
+        if function is None:
+            sys.exit("eco: no Liberty function for %s" % master)
+        expression = re.sub(r"[A-Za-z]\w*", lambda match: patch_net(pins[match.group()]), function)
+        expression = expression.replace("*", "&").replace("+", "|").replace("!", "~")
+        captures.append((register, "capture_%d" % index, expression))
+    with open(arguments.patch, "w") as out:
+        out.write("// ECO patch logic, written by scripts/eco_points.py from %s\n\n" % os.path.basename(arguments.netlist))
+        out.write("module eco_patch (\n")
+        ports = ["  input  logic %s" % name for name in base_inputs.values()]
+        ports += ["  output logic rank_n"] + ["  output logic %s" % name for _, name, _ in captures]
+        out.write(",\n".join(ports) + "\n);\n\n")
+        out.write("  logic insert_valid_n, insert_last_n, block0_used, newest_used;\n")
+        out.write("  logic [5:0] insert_block_n, newest_block;\n  logic [10:0] count;\n\n")
         for port, net in inputs.items():
-            out.write("  {%s} {%s}\n" % (port, net))
-        out.write("}\nset eco_nets {\n")
-        for net in outputs:
-            out.write("  %s\n" % net)
-        out.write("}\nset eco_cells {\n")
-        for name, master, pins in cells:
-            out.write("  {%s %s {%s}}\n" % (name, master, " ".join("%s {%s}" % item for item in sorted(pins.items()))))
-        out.write("}\nset eco_moves {\n")
-        for instance, pin, port in moves:
-            out.write("  {{%s} %s %s}\n" % (instance, pin, base_net(port)))
-        out.write("}\nset eco_copies {\n")
-        for index, (register, master, pins) in enumerate(clones):
-            pins = {pin: (base_net(net[1]) if isinstance(net, tuple) else net) for pin, net in pins.items()}
-            out.write("  {{%s} eco_capture_%d %s {%s} eco_capture_net_%d}\n" % (
-                register, index, master, " ".join("%s {%s}" % item for item in sorted(pins.items())), index))
-        out.write("}\n")
-    print("eco: %d inputs, %d moved pins and %d mux copies written to %s" % (
-        len(inputs), len(moves), len(clones), arguments.out))
+            out.write("  assign %s = %s;\n" % (port, base_inputs[net]))
+        out.write("\n  attn_eco_slots u_slots (.*);\n\n")
+        for _, name, expression in captures:
+            out.write("  assign %s = %s;\n" % (name, expression))
+        out.write("\nendmodule\n")
+
+    # Write the points that join the patch to the base netlist
+    points = {
+        "inputs": {name: net for net, name in base_inputs.items()},
+        "moves": [[instance, pin, "rank_n"] for instance, pin, _ in moves],
+        "registers": [[register, name] for register, name, _ in captures],
+    }
+    with open(arguments.out, "w") as out:
+        json.dump(points, out, indent=1)
+    print("eco: %d base nets into the patch, %d moved pins and %d capture copies written to %s and %s" % (
+        len(base_inputs), len(moves), len(captures), arguments.patch, arguments.out))
+
+
+def liberty_functions(paths):
+    """Output function of each cell of the Liberty files."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cell = None
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]+)"', line)
+                if match and cell and cell not in functions:
+                    functions[cell] = match.group(1)
+    return functions
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 """Hand-off folder of one revision."""
 
 import argparse
+import collections
 import datetime
 import glob
 import gzip
@@ -104,6 +105,7 @@ copy(final / f"{design}.lef", f"{design}.lef")
 
 # Name each timing model by the kit's conditions of its corner, which every cell library read must share
 library_dir = arguments.platform / "lib" / "NLDM"
+models = []
 for corner, code in CORNERS.items():
     files = []
     for flavor in ("L", "SL"):
@@ -115,18 +117,29 @@ for corner, code in CORNERS.items():
     if len(found) != 1 or None in found:
         fail(f"the kit's {code} libraries state {len(found)} sets of operating conditions: {sorted(map(str, found))}")
     name, process, voltage, temperature = found.pop()
-    model = final / f"{design}_{corner}.lib"
-    head = liberty_head(model)
-    stated = [re.search(rf"nom_{key}\s*:\s*([-\d.eE+]+)", head) for key in ("voltage", "temperature")]
-    if None in stated:
-        fail(f"{model} states no nominal voltage or temperature")
-    stated = [float(match.group(1)) for match in stated]
-    if stated != [voltage, temperature]:
-        fail(f"{model} is at {stated[0]} V and {stated[1]} C, the kit's {code} corner at {voltage} V and {temperature} C")
-    target = f"{design}_{code}_{number(voltage)}V_{number(temperature)}C.lib"
-    copy(model, target)
-    facts.append(("liberty " + code, f"{target}: the kit's {code} libraries ({len(files)} files) state {name}, "
-                  f"process {process:g}, {voltage:g} V, {temperature:g} C"))
+
+    # Check and copy the mode's model; the func models keep the names of earlier hand-offs
+    for mode in arguments.modes:
+        stem = design if mode == "func" else f"{design}_{mode}"
+        model = final / f"{stem}_{corner}.lib"
+        head = liberty_head(model)
+        library = re.search(r"^\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)", head, re.M)
+        if not library or library.group(1) != f"{stem}_{corner}":
+            fail(f"{model} names its library {library and library.group(1)}, not {stem}_{corner}")
+        stated = [re.search(rf"nom_{key}\s*:\s*([-\d.eE+]+)", head) for key in ("voltage", "temperature")]
+        if None in stated:
+            fail(f"{model} states no nominal voltage or temperature")
+        stated = [float(match.group(1)) for match in stated]
+        if stated != [voltage, temperature]:
+            fail(f"{model} is at {stated[0]} V and {stated[1]} C, the kit's {code} corner at {voltage} V and {temperature} C")
+        target = f"{stem}_{code}_{number(voltage)}V_{number(temperature)}C.lib"
+        copy(model, target)
+        models.append((mode, code, model))
+        if mode == "func":
+            facts.append(("liberty " + code, f"{target}: the kit's {code} libraries ({len(files)} files) state {name}, "
+                          f"process {process:g}, {voltage:g} V, {temperature:g} C"))
+        else:
+            facts.append((f"{mode} {code}", f"{target}: {mode} mode, library {stem}_{corner}, at the same conditions"))
 
 # Note the conditions of the macros' Liberty, which serves at every corner
 macros = json.loads(Path("design.json").read_text())["macros"]
@@ -222,6 +235,27 @@ with open(out / "scan_chains.txt", "w") as definition:
         definition.write(f"{chain} {position} {unescape(name)} {cell} {output}\n")
 facts.append(("scan", f"{len(chains)} chains of {len(flops)} flops in all, in the order along the clock tree that the flow stitched"))
 print(f"handoff: {len(chains)} chains, {len(flops)} flops, order as stitched along the clock tree")
+
+
+def pin_arcs(path):
+    """Related pin and timing type of each timing group of a Liberty model, by pin."""
+    parts = re.split(r"^\s*(?:pin|bus)\s*\(\s*\"?([^\"\s)]+)\"?\s*\)\s*\{", Path(path).read_text(), flags=re.M)
+    return {name: set(re.findall(r"related_pin\s*:\s*\"?([^\";\s]+)\"?\s*;\s*timing_type\s*:\s*(\w+)", body))
+            for name, body in zip(parts[1::2], parts[2::2])}
+
+
+# Check that every model times each chain's ports on the chain's own clock and edge
+edge_arcs = {"rise": ("setup_rising", "hold_rising", "rising_edge"), "fall": ("setup_falling", "hold_falling", "falling_edge")}
+for mode, code, model in models:
+    arcs = pin_arcs(model)
+    missing = []
+    for chain in chains:
+        setup, hold, output = edge_arcs[chain["edge"]]
+        for pin, kinds in ((chain["scan_in"], (setup, hold)), (chain["scan_out"], (output,))):
+            missing += [f"{pin} {kind} on {chain['clock']}" for kind in kinds if (chain["clock"], kind) not in arcs.get(pin, ())]
+    if missing:
+        fail(f"the {mode} model at {code} lacks {len(missing)} scan arcs, first {missing[0]}")
+print(f"handoff: the {len(models)} timing models time the scan ports of all {len(chains)} chains on their own clocks")
 
 # Hand on the parasitics and constraints that the layout tool wrote
 facts.append(("parasitics", f"{design}.spef: ASAP7 has one set of extraction rules (rcx_patterns.rules), which sign-off "
@@ -348,6 +382,42 @@ if arguments.eco:
     (out / "eco").mkdir(exist_ok=True)
     for name in ECO_FILES:
         copy(name, f"eco/{Path(name).name}")
+
+# Hand on the spare table that the spare check wrote in the final views, with each spare's orientation
+spare_table, spare_log = final / "spare_cells.txt", arguments.build / "logs" / "check_spares.log"
+if not spare_table.is_file() or not spare_log.is_file():
+    fail(f"the spare table {spare_table} or the spare check's log {spare_log} is missing")
+rows = spare_table.read_text().splitlines()
+origin = re.match(r"# Spare cells of (\S+), written by", rows[0]) if rows else None
+if not origin or Path(origin.group(1)).resolve() != (final / "final.def").resolve():
+    fail(f"{spare_table} is not the spare table of {final / 'final.def'}")
+verdicts = [line.split(" ", 1)[1] for line in spare_log.read_text().splitlines() if re.match(r"spares: (PASS|FAIL \d+ problems) ", line)]
+if not verdicts:
+    fail(f"{spare_log} gives no verdict")
+spare_places = components(final / "final.def")
+spares, states, used_types = [], collections.Counter(), collections.Counter()
+for line in rows[1:]:
+    words = line.split()
+    if len(words) != 5 or words[0] not in spare_places:
+        fail(f"unread line in {spare_table}: {line}")
+    name, kind, x, y, state = words
+    place = re.fullmatch(r"\((\S+), (\S+)\) (\S+)", spare_places[name][1] or "")
+    if state not in ("used", "free") or not place or place.group(1, 2) != (x, y):
+        fail(f"{spare_table} gives {name} at ({x}, {y}) {state}, the final DEF at {spare_places[name][1]}")
+    spares.append((name, kind, x, y, place.group(3), state))
+    states[state] += 1
+    used_types[kind] += state == "used"
+if not spares:
+    fail(f"{spare_table} lists no spare")
+with open(out / "spares.csv", "w") as table:
+    table.write("instance,type,x_um,y_um,orientation,state\n")
+    table.writelines(",".join(row) + "\n" for row in spares)
+groups = len({re.match(r"spare_g(\d+)_", row[0]).group(1) for row in spares})
+used = ", ".join(f"{count} {kind}" for kind, count in sorted(used_types.items()) if count)
+facts.append(("spares", f"spares.csv: {len(spares)} spare cells in {groups} groups, {states['used']} used"
+              f"{f' ({used})' if used else ''} and {states['free']} free; the spare check of the final views "
+              f"(scripts/check_spares.py) ended {verdicts[-1]}"))
+print(f"handoff: {len(spares)} spares in {groups} groups, {states['used']} used; spare check {verdicts[-1]}")
 
 
 def commit():
