@@ -65,3 +65,25 @@ define run_synthesis_equivalence
 	  echo "hints: ['in/stages']" ) > $(1)/job.yml
 	$(call equivalence_verdict,$(1),$(4))
 endef
+
+# Compare the patch as the ECO layout wires it, $(2), with the patch logic in $(3) in folder $(1). Both are
+# combinational, so a fault is refuted at once where the whole design's proof can end undecided.
+define run_patch_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	taskset -c $(SYNTH_CPUS) gatesyn ref --top eco_patch --findings $(1)/in/reference.found -o $(1)/in/reference.v $(3) \
+	  > $(1)/reference.log 2>&1 || { tail -5 $(1)/reference.log; exit 1; }
+	cp $(2) $(1)/in/netlist.v
+	@( echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'eco_patch'"; \
+	  echo "verilog_design2_top: 'eco_patch'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(ECO_LOGIC_LIBS)))]"; \
+	  echo "mode: strict"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "threads: $(EQUIVALENCE_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
+	  echo "report_json: report.json" ) > $(1)/job.yml
+	$(call equivalence_verdict,$(1),$(4))
+endef

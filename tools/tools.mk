@@ -61,3 +61,7 @@ export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
 
 # The ECO stage places and routes its edits through this hook
 export ECO_EDIT_HOOK := tools/eco_edits.tcl
+
+# The ECO patch is synthesized onto the spare types alone, every other cell of the libraries barred
+ECO_SPARE_SYNTH = taskset -c $(SYNTH_CPUS) gatesyn --top eco_patch $(foreach lib,$(ECO_LOGIC_LIBS),--lib $(lib)) --threads 1 \
+  --same-polarity $$(python3 scripts/spare_types.py --barred $(ECO_LOGIC_LIBS) | sed 's/^/--dont-use /')
