@@ -412,10 +412,12 @@ eco-synth: eco-rtl
 # among the other nets' wires held as they were
 eco: $(ECO_BUILD)/final/final.gds
 
+# The router's own steps for the changed nets stand in this hook
+export ECO_ROUTE_HOOK := tools/eco_route.tcl
 ECO_SCRIPTS := scripts/eco_points.py scripts/eco_spares.py scripts/eco_wires.py scripts/spare_types.py
 ECO_FLOW := flow/eco.tcl flow/eco_route.tcl flow/eco_join.tcl flow/reports.tcl
 
-$(ECO_BUILD)/eco.sums: $(FINAL)/final.gds eco/attn_eco_slots.sv $(ECO_SCRIPTS) $(ECO_FLOW) $(ECO_EDIT_HOOK) $(FLOW_COMMON) FORCE
+$(ECO_BUILD)/eco.sums: $(FINAL)/final.gds eco/attn_eco_slots.sv $(ECO_SCRIPTS) $(ECO_FLOW) $(ECO_ROUTE_HOOK) $(FLOW_COMMON) FORCE
 	$(input_sums)
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco.sums
@@ -425,17 +427,26 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco.sums
 	  > $(ECO_BUILD)/logs/eco_points.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_points.log; exit 1)
 	$(ECO_SPARE_SYNTH) -o $(ECO_BUILD)/eco_mapped.v $(ECO_BUILD)/eco_patch.sv eco/attn_eco_slots.sv \
 	  > $(ECO_BUILD)/logs/eco_mapped.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_mapped.log; exit 1)
-	python3 scripts/eco_spares.py --mapped $(ECO_BUILD)/eco_mapped.v --points $(ECO_BUILD)/points.json --def $(FINAL)/final.def \
-	  --out $(ECO_BUILD)/edits.tcl > $(ECO_BUILD)/logs/eco_spares.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_spares.log; exit 1)
-	@tail -1 $(ECO_BUILD)/logs/eco_spares.log
-	@echo "layout: eco"
-	ECO_BASE_DB=$(FINAL)/final.odb ECO_EDITS=$(ECO_BUILD)/edits.tcl BUILD_DIR=$(ECO_BUILD) \
-	  $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; exit 1)
-	@grep -h "^eco:" $(ECO_BUILD)/logs/eco.log
-	python3 scripts/eco_wires.py hold --def $(ECO_BUILD)/eco_patched.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --route $(ECO_BUILD)/eco_route_nets.txt --out $(ECO_BUILD)/eco_scratch.def
-	BUILD_DIR=$(ECO_BUILD) $(LAYOUT) flow/eco_route.tcl > $(ECO_BUILD)/logs/eco_route.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_route.log; exit 1)
-	@grep -h "^route:" $(ECO_BUILD)/logs/eco_route.log
+	rm -f $(ECO_BUILD)/eco_avoid.txt $(ECO_BUILD)/eco_route_blame.txt
+	@blame=""; \
+	for attempt in 1 2 3 4; do \
+	  echo "layout: eco, try $$attempt"; \
+	  python3 scripts/eco_spares.py --mapped $(ECO_BUILD)/eco_mapped.v --points $(ECO_BUILD)/points.json --def $(FINAL)/final.def \
+	    --out $(ECO_BUILD)/edits.tcl --avoid $(ECO_BUILD)/eco_avoid.txt $$blame > $(ECO_BUILD)/logs/eco_spares.log 2>&1 || \
+	    { tail -20 $(ECO_BUILD)/logs/eco_spares.log; exit 1; }; \
+	  grep "avoided\|spares used" $(ECO_BUILD)/logs/eco_spares.log; \
+	  ECO_BASE_DB=$(FINAL)/final.odb ECO_EDITS=$(ECO_BUILD)/edits.tcl BUILD_DIR=$(ECO_BUILD) \
+	    $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco.log; exit 1; }; \
+	  grep -h "^eco:" $(ECO_BUILD)/logs/eco.log; \
+	  python3 scripts/eco_wires.py hold --def $(ECO_BUILD)/eco_patched.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --route $(ECO_BUILD)/eco_route_nets.txt --out $(ECO_BUILD)/eco_scratch.def || exit 1; \
+	  rm -f $(ECO_BUILD)/eco_route_blame.txt; \
+	  if BUILD_DIR=$(ECO_BUILD) $(LAYOUT) flow/eco_route.tcl > $(ECO_BUILD)/logs/eco_route.log 2>&1; then \
+	    grep -h "^route:\|^eco: round" $(ECO_BUILD)/logs/eco_route.log; break; fi; \
+	  grep -h "^route:\|^eco: round\|Error" $(ECO_BUILD)/logs/eco_route.log; \
+	  test -s $(ECO_BUILD)/eco_route_blame.txt -a $$attempt -lt 4 || exit 1; \
+	  blame="--blame $(ECO_BUILD)/eco_route_blame.txt"; \
+	done
 	python3 scripts/eco_wires.py splice --def $(ECO_BUILD)/eco_patched.def --routed $(ECO_BUILD)/eco_scratch_routed.def \
 	  --route $(ECO_BUILD)/eco_route_nets.txt --out $(ECO_BUILD)/eco_routed.def
 	BUILD_DIR=$(ECO_BUILD) $(LAYOUT) flow/eco_join.tcl > $(ECO_BUILD)/logs/eco_join.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_join.log; exit 1)

@@ -377,18 +377,35 @@ are placed after the first global placement, by query of that placement:
   tree and the repairs add later in the bank channels are covered too.
 
 The 8 um between the 22 um reach and the 30 um bar are left for the
-legalization, which spreads a group over a few microns. Groups stand at
-least 8 um apart. The flow reports the counts, and the spare check
-(``make check-spares``) holds the routed layout to the bar.
+legalization, which spreads a group over a few microns, and a group that
+covers a row sample stands beside the nearest cell within 6 um of it,
+since a row can lie under a blockage. The grid groups stand at least
+8 um apart. The spare check (``make check-spares``) holds the routed
+layout to the bar and to the plan.
+
+================================ ==========================================
+Figure                           Base layout
+================================ ==========================================
+Groups                           182 (85 grid, 18 over the selector and
+                                 gather sequencer, 79 for the row cover)
+Spare cells                      2,366, with 182 tie cells
+Share of the routed cells        3.3% of 70,961 (taps, fill, macros and
+                                 spares apart)
+Farthest cell from a group       24.6 um, every cell within 30 um
+================================ ==========================================
 
 A spare flip-flop has its data input tied, its scan enable on
 ``scan_en`` and its clock on the clock port of the nearest scan
-flip-flop's domain, so that the tree builder gives it a leaf of that
-clock. The chains are stitched by place as for every other register, so
-each spare flip-flop sits in a chain of its own domain and the 20 chains
-stay balanced. Spares are ``dont_touch``: repair, sizing and the tree
-builder leave them alone, and the flip-flops are set so once the tree is
-built, since the tree builder must be free to connect them.
+flip-flop's domain (one group takes noc_clk), so that the tree builder
+gives it a leaf of that clock and balances it with the registers. The
+chains are stitched by place as for every other register, so each spare
+flip-flop sits in a chain of its own domain and the 20 chains stay
+balanced. Once the tree is built, the chains are ordered again with no
+spare flip-flop at either end. Spares are ``dont_touch``, so repair and
+sizing leave them alone. The flip-flops are set so after the stitching
+and freed only for the tree builder and the hold repair, which must reach
+their clock and scan inputs. The figures above are from the layout that
+the release run builds (runs/015-spares.rst).
 
 Floorplan
 ---------

@@ -66,22 +66,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
-# Take the spare flops off the clock nets too, so that the tree builder draws no branch to a spare group; each
-# gets the nearest leaf of its clock once the tree is built
-set spare_clock_pins {}
+# Free the spare flops for the tree builder, which gives each a leaf of its clock like any register
 spare_flops_free 1
-foreach inst [$block getInsts] {
-  if {![string match spare_g*_SDF* [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || ![dict exists $clock_nets $net]} {
-    error "cts: spare flop [$inst getName] is not clocked from a clock port"
-  }
-  lappend spare_clock_pins [list $iterm [dict get $clock_nets $net]]
-  $iterm disconnect
-}
-spare_flops_free 0
-puts "cts: [llength $spare_clock_pins] spare flop clock pins taken off the clock nets"
 
 # Build the trees of both clocks with bounded skew
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_inverters \
@@ -105,56 +91,6 @@ foreach net [$block getNets] {
   lassign [$driver getLocation] x y
   dict lappend leaves $port [list $net $x $y]
 }
-
-# Hang each spare flop on the leaf net of the nearest register of its clock, gated or not, where the leaf's
-# wire passes, so that it takes about that register's arrival. An ECO that uses it can move its clock pin to
-# another leaf in metal.
-proc leaf_port {net} {
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} break
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} { set input [$driver findITerm A] }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-set leaf_sinks {}
-set leaf_ports {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  if {![dict exists $leaf_ports $net]} { dict set leaf_ports $net [leaf_port $net] }
-  dict lappend leaf_sinks [dict get $leaf_ports $net] [list $net [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter]]
-}
-spare_flops_free 1
-set farthest 0
-foreach pin $spare_clock_pins {
-  lassign $pin iterm port
-  set pin_x [[$iterm getBBox] xCenter]
-  set pin_y [[$iterm getBBox] yCenter]
-  set best ""
-  set best_distance ""
-  foreach sink [dict get $leaf_sinks $port] {
-    lassign $sink net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  set farthest [expr {max($farthest, $best_distance)}]
-}
-spare_flops_free 0
-puts [format "cts: %d spare flops hung on leaves of their clocks, at most %.1f um from a register of the leaf" \
-  [llength $spare_clock_pins] [expr {double($farthest) / $dbu}]]
 
 # Hang each macro clock pin on the nearest leaf net of its clock, through a repeater at the leaf's driver and a
 # driver of its own at the pin, because a macro clock pin loads a net like fifty register clock pins and the
@@ -279,8 +215,7 @@ foreach pin $macro_clock_pins {
 }
 puts "cts: $macro_buffers delay buffers for the macro clocks"
 
-# Order the scan chains along the tree
-spare_flops_free 1
+# Order the scan chains along the tree, then keep the spare flops out of repair and sizing
 source flow/restitch.tcl
 spare_flops_free 0
 

@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--points", required=True, help="JSON of the points from scripts/eco_points.py")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the base layout")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
+    parser.add_argument("--avoid", help="file of spares not to use, one a line, which --blame adds to")
+    parser.add_argument("--blame", help="router markers on routed nets (net x_um y_um), whose nearest spare on such a net goes to --avoid")
     arguments = parser.parse_args()
 
     with open(arguments.points) as handle:
@@ -72,13 +74,41 @@ def main():
     places, masters, nets = read_def(arguments.def_file)
     print("eco_spares: %d components and %d nets in the base layout" % (len(places), len(nets)))
 
-    # Free spares by type: those whose outputs are open
+    # Add the spare nearest to each router marker, among those on its net, to the spares to avoid
+    avoid = set()
+    if arguments.avoid and os.path.exists(arguments.avoid):
+        avoid = {line.strip() for line in open(arguments.avoid) if line.strip()}
+    if arguments.blame:
+        if not arguments.avoid or not os.path.exists(arguments.out):
+            sys.exit("eco_spares: --blame needs --avoid and the edits of the last try in --out")
+        with open(arguments.def_file) as handle:
+            dbu_scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", handle.read(4096)).group(1))
+        on_net = {}
+        with open(arguments.out) as handle:
+            for line in handle:
+                match = re.match(r"^\s*\{\{(\S+)\} \S+ \S+ \{(.*)\}\}\s*$", line)
+                if match:
+                    for net in re.findall(r"\{([^}]*)\}", match.group(2)):
+                        on_net.setdefault(net, set()).add(match.group(1))
+        for line in open(arguments.blame):
+            net, x, y = line.split()
+            candidates = on_net.get(net, set()) - avoid
+            if not candidates:
+                continue
+            point = (float(x) * dbu_scale, float(y) * dbu_scale)
+            nearest = min(candidates, key=lambda name: abs(places[name][0] - point[0]) + abs(places[name][1] - point[1]))
+            avoid.add(nearest)
+            print("eco_spares: %s avoided, nearest to a router marker on %s" % (nearest, net))
+        with open(arguments.avoid, "w") as out:
+            out.write("\n".join(sorted(avoid)) + "\n")
+
+    # Free spares by type: those whose outputs are open, but the ones to avoid
     driven = {(inst, pin) for pins in nets.values() for inst, pin in pins}
     free = {}
     for name, master in masters.items():
         if SPARE.match(name) and not name.endswith("_tie") and not master.startswith("SDF"):
             outputs = [pin for pin in ("Y",) if (name, pin) in driven]
-            if not outputs:
+            if not outputs and name not in avoid:
                 free.setdefault(master, []).append(name)
     print("eco_spares: free spares %s" % ", ".join("%s %d" % (master, len(names)) for master, names in sorted(free.items())))
 
