@@ -9,11 +9,9 @@ PLACE_CPUS ?= 4-11
 # Synthesis runs the project's script
 SYNTH = taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl
 
-# The ECO logic is synthesized alone from the slow corner's LVT cells, under the layout's cell bars
+# The ECO patch is synthesized from the slow corner's LVT cells
 ECO_LOGIC_LIBS = $(foreach group,SIMPLE AO OA INVBUF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-ECO_SYNTH = taskset -c $(SYNTH_CPUS) gatesyn --top attn_eco_slots $(foreach lib,$(ECO_LOGIC_LIBS),--lib $(lib)) --threads 1 \
-  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --same-polarity
 
 # Layout runs one stage script and exits, failing on the first Tcl error
 LAYOUT = taskset -c $(PLACE_CPUS) laypnr -exit
