@@ -14,8 +14,13 @@ in the Melksham-ATTN interface document.
 Changes after release 1.1
 -------------------------
 
-The base layout now holds spare cells for metal-only ECOs, and the views
-of both revisions gain timing models of shift mode. For chip integration:
+The base layout now holds spare cells, and the ECO revision is a
+metal-only change on them. The views of both revisions gain timing models
+of shift mode. For chip integration:
+
+* The ECO revision has the base revision's cells in the same places, fill
+  included, so its cell masks are those of the base. Its wiring differs on
+  M1 to M6 and the vias V1 to V5 alone (section "ECO revision").
 
 * Each revision has timing models of shift mode at SS, TT and FF beside
   the functional ones, which keep their names (section "Timing views").
@@ -604,13 +609,18 @@ and 7, after the ranked blocks in slot order. The schedule and the cycle
 count of a group are those of the base revision. The RTL of the revision is
 the frozen RTL with the patch in ``eco/`` applied.
 
-The ECO stage adds its logic to the routed base database and moves only the
-cells in its way. ``eco_changes.txt`` lists each added, removed, moved and
-resized cell with its place in um and its orientation, then the new,
-removed, reconnected and rerouted nets. Fill cells are left out, and the
-header says whether the supply nets changed. The ECO sign-off runs of
-releases 1.0 and 1.1 each counted 38 cells added and 2 moved, against
-limits of 150 and 400 in the ECO sign-off configuration.
+From release 1.2 on, the ECO is a metal-only change on the routed base
+database. Its logic is mapped onto the base's spare cells, which it rewires
+together with the selector's list enable pin and the inputs of the 14 slot
+6 and 7 registers, and only the changed nets are routed, on M2 to M5, with
+every other wire kept as it was. No cell is added, removed, moved or
+resized, fill included. The ECO uses 52 of the 2,366 spares and routes 119
+nets, and its masks differ from the base's on M1 to M6 and V1 to V5 (run
+record *Spare cells and the metal-only ECO*). ``eco_changes.txt`` lists
+each added, removed, moved and resized cell, none from release 1.2 on,
+then the new, removed, reconnected and rerouted nets. Fill cells are left
+out, and the header says whether the supply nets changed. The ECO stages
+of releases 1.0 and 1.1 added 38 cells and moved 2.
 
 Compatibility with the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,7 +633,11 @@ Compatibility with the base
      - Checked by
    * - ports, pin placement, pin order, outline, clock trees
      - the frozen table of sign-off, in the ECO sign-off runs of releases
-       1.0 and 1.1
+       1.0 and 1.1 and of the whole run of the spare layout
+   * - every cell, its place and orientation, fill included, and the wiring
+       of M7 to M9 and V6 to V9
+     - the frozen table of sign-off (``base_layers`` and ``layers``) and
+       ``make eco-masks``, in the whole run of the spare layout
    * - macros and their placement, VDD and VSS wiring with its vias,
        16,096 registers and 2,124 clock gates
      - ``make check-frozen`` in the release runs at cfec6f9 and 0b63faa

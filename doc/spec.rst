@@ -485,3 +485,10 @@ cycle count of a group are unchanged.
 
 The frozen RTL stays as it is. The ECO revision's RTL is the frozen RTL
 with the patch ``eco/rtl.patch`` applied to a copy (``make eco-rtl``).
+
+The ECO revision's layout is a metal-only change on the base layout. The
+changed logic (the new list enable and the values of slots 6 and 7) is
+synthesized onto the spare types alone, each gate takes the nearest free
+spare of its type, and only the nets whose pins change are routed again,
+on M2 to M5. A cell that loses every load stays in place with its inputs
+tied. No cell is added, removed, moved or resized.

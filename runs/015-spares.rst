@@ -1,0 +1,181 @@
+Spare cells and the metal-only ECO
+==================================
+
+The next tape-out takes the ECO revision as a metal-only change: the base
+revision's cell layers are reused, so the ECO may change only routing metal
+and vias, on spare cells that the base already holds. Release 1.1's base had
+no spares, and its ECO added 38 cells and moved 2. This record gives the
+spare plan as built, the flow changes that it took, the ECO redone on the
+spares, and the figures against release 1.1. The RTL stays frozen at
+ae217bb, and the ECO patch, testbench, cases and reference model are those
+of release 1.1.
+
+Spare plan
+----------
+
+The specification, section "Spare cells", gives the group, its derivation
+and the rules of the spread. ``flow/spares.tcl`` places the groups after
+the first global placement, by query of that placement, and the stitching
+stage that follows legalizes them and puts the spare flops into the chains.
+Its report in the run below:
+
+.. code-block:: text
+
+   spares: 85 groups on the 22.0 um grid
+   spares: 4 more groups over selector
+   spares: 14 more groups over gather_sequencer
+   spares: 182 groups after the cover of 9039 row samples within 22.0 um of an anchor
+   spares: 182 groups, 2366 spare cells and 182 tie cells
+
+The first layout placed groups only where cells stood at the first global
+placement (108 groups). The spare check found 739 cells of the routed
+layout more than 30 um from every complete group, 632 of them hold buffers
+that the later stages put into the bank channels and along the die's
+edges, where no cell stood at global placement. The cover now samples the
+rows themselves, which hold every cell that a later stage can add, and a
+group for a sample stands beside the nearest cell, since some rows lie
+under blockages (a group placed on such a sample spread over 32 um in
+legalization). ``make check-spares`` then found every one of the 70,961
+routed cells within 30 um of a complete group, the farthest at 24.6 um.
+
+Flow changes
+------------
+
+The scan-out buffers of the chains are ``dont_touch`` from the stitching
+on. With the spares in place, repair in the placement stage replaced the
+buffer of chain 0 with a string of load buffers, and the buffer of chain 5
+with a functional inverter on the last flop's output and a second inverter,
+so that the stitching after the clock tree could not find the chain's end:
+
+.. code-block:: text
+
+   Error: cts.tcl, 216 restitch: chain 5 ends on no scan-out buffer
+   scan_out[5]  <- output8745 (BUFx3) <- rebuffer9333 (INVx1) <- _069526_ (INVx1, functional) <- result_q[0] QN
+
+The restitching now walks back from the port through buffers to the
+chain's last flop as well.
+
+The spare flops took three tries:
+
+============================== ============== ============== ==============
+Spare flop clock               port skew, GR  hold cells     result
+============================== ============== ============== ==============
+sinks of the tree (108 groups) 0 over         4,631          kept
+leaf of the nearest ungated    76 over        not routed     dropped
+register                       (191 um away)
+leaf of the nearest register,  57 over        not routed     dropped
+gated or not
+sinks of the tree, none at a   0 over         3,700          kept
+chain end (182 groups)
+============================== ============== ============== ==============
+
+Every flop is a port register of ``scan_en``, so a spare flop must arrive
+within the port skew bar like any other. 58 of the 182 spare flops stand
+more than 30 um from every register (on the die's edges, in the east strip
+and at the channels' ends), and hung on a leaf they arrived up to 221 ps
+late. As sinks of the tree they are balanced with the registers, at the
+cost of a longer tree (a mean insertion of 316 ps against 272 ps at SS).
+They are freed from ``dont_touch`` only for the tree builder and the hold
+repair, which must reach their clock and scan inputs, and the restitching
+keeps them off both ends of every chain.
+
+ECO on the spares
+-----------------
+
+``scripts/eco_points.py`` finds the patch's points in the base netlist as
+before, and now writes the changed logic as one module: the ECO logic and
+a copy of each slot 6 and 7 capture mux's function over the base nets.
+Synthesis maps it onto the spare types alone (every other cell barred),
+and ``scripts/eco_spares.py`` gives each gate the nearest free spare of its
+type, gates with base pins first, the others pulled to the spares already
+given. ``flow/eco.tcl`` moves the spares' inputs from their tie nets to the
+patch's nets, moves the selector's list enable pin and the 14 register
+inputs, and takes the wires off every net that lost a pin. No cell lost
+all its loads, so none was left tied.
+
+The changed nets are routed in a scratch layout in which every other net is
+a special net with its wires drawn as special wires of the same shapes
+(``scripts/eco_wires.py hold``), on M2 to M5 only, and their wiring is then
+spliced into the patched DEF (``eco_wires.py splice``), so that every other
+net keeps its wiring text exactly. The router reports about 5,900 markers
+between held nets, which are artifacts of the special wires (the same
+shapes as regular wires raise none) and are not counted; it stops early on
+them, so a marker on a routed net sends its gate to another spare. In the
+run below the first try left two routed nets with a marker at the pins of
+one AO22, and the second, with four spares avoided, left none.
+
+.. code-block:: text
+
+   eco_spares: 52 spares used, by type AO21x1 7, AO22x1 7, INVx2 11, NAND2x1 14, NOR2x1 10, OA21x2 1, XOR2x1 2
+   eco: 1 enable pins and 14 register inputs moved to the patch
+   eco: 119 nets changed, 119 to route
+   route: 0 routed nets with router markers
+
+``make eco-masks`` compares the wiring of the two layouts layer by layer:
+
+.. code-block:: text
+
+   layer  shapes added  shapes removed  mask
+   M1              428             369  changed
+   ...
+   M5             1246              98  changed
+   V5                0              16  changed
+   M6                0              45  changed
+   V6                0               0  unchanged
+   M7 to V9, Pad     0               0  unchanged
+   supply nets: unchanged
+   components (cells, places, fill): unchanged
+   nets with changed wiring: 119
+
+The aim of M6 and above unchanged is missed on M6 alone, by removal: two
+nets that lose pins to the patch, the selector's insert enable and a
+buffered copy of it, had M6 segments, and their old wires go with the pins.
+The router redraws a net whole once its pins change, so a net that only
+gains a pin is redrawn too. The ECO's ``[frozen]`` table lists V6 to V9 and
+M7 to M9 as unchanged, with ``base_layers`` for the cells.
+
+Equivalence
+-----------
+
+The ECO equivalence has a third step: ``scripts/eco_extract.py`` takes the
+spares that the layout netlist wires for the patch, as a module with the
+patch's ports, and the checker compares it with the patch logic, which is
+combinational. It proved the patch in under a second, and refuted both
+faulty copies of ``make eco-equivalence-fails`` in a second each: a NOR2
+spare in the fan-in of the new list enable given a NAND2 in its place, and
+an AO21 spare there with A1 and B exchanged. The whole design's layout step
+proved the ECO netlist equal to the ECO synthesis in 24 s, but ended
+undecided on both faulty copies: without a reset it found no relation
+between the registers (45 s), and with both resets named it used its
+search budget (577 s), although it named 166 differing points. The fault
+shows only once a score has passed the scorer, far deeper than the search
+goes. The inverted ``tc_in_ready`` is refuted by the layout step as before.
+
+Figures
+-------
+
+The figures of the flow's last layout, before the whole run (the whole
+run's figures follow in the section below):
+
+================================== ============== ==============
+Figure                             release 1.1    this layout
+================================== ============== ==============
+spares (with tie cells)            none           2,366 (2,548)
+routed cells, spares apart         70,919         70,961
+hold buffers and delay cells       3,584          3,700
+setup, core_clk, SS (flow, sign-   +119.8 ps      +88.0 ps
+off's extraction)
+hold, SS / FF (same)               +9.2 / +5.8 ps +20.9 / +6.0 ps
+power (sign-off, power check       159.3 mW       160.6 mW
+alone)
+ECO cells added / moved            38 / 2         0 / 0
+ECO spares used                    none           52 of 2,366
+ECO nets rerouted                  122            119
+================================== ============== ==============
+
+Power misses its bar of 159.8 mW (release 1.1's 159.3 mW and 0.5 mW) by
+0.8 mW. The standard cells draw 17.4 mW against 16.1 mW in release 1.1:
+the clock tree 6.6 mW, which balances the 182 spare flops with the
+registers, the flops and clock gates 7.2 mW, and the spare flops
+themselves 0.2 mW. The two tries that hung the spare flops on leaves
+instead of the tree failed the port skew bar, as the table above shows.
