@@ -111,18 +111,24 @@ one AO22, and the second, with four spares avoided, left none.
    eco: 119 nets changed, 119 to route
    route: 0 routed nets with router markers
 
-``make eco-masks`` compares the wiring of the two layouts layer by layer:
+``make eco-masks`` compares the wiring of the two layouts layer by layer
+(whole run at 9489e80):
 
 .. code-block:: text
 
    layer  shapes added  shapes removed  mask
-   M1              428             369  changed
-   ...
-   M5             1246              98  changed
-   V5                0              16  changed
-   M6                0              45  changed
-   V6                0               0  unchanged
-   M7 to V9, Pad     0               0  unchanged
+   M1              322             265  changed
+   V1              322             265  changed
+   M2             1294            1041  changed
+   V2              452             282  changed
+   M3             1534             585  changed
+   V3              487              51  changed
+   M4             1866             119  changed
+   V4              678              18  changed
+   M5             1041              49  changed
+   V5                0               8  changed
+   M6                0              12  changed
+   V6 to V9, M7 to M9, Pad      0     unchanged
    supply nets: unchanged
    components (cells, places, fill): unchanged
    nets with changed wiring: 119
@@ -144,38 +150,91 @@ combinational. It proved the patch in under a second, and refuted both
 faulty copies of ``make eco-equivalence-fails`` in a second each: a NOR2
 spare in the fan-in of the new list enable given a NAND2 in its place, and
 an AO21 spare there with A1 and B exchanged. The whole design's layout step
-proved the ECO netlist equal to the ECO synthesis in 24 s, but ended
-undecided on both faulty copies: without a reset it found no relation
-between the registers (45 s), and with both resets named it used its
-search budget (577 s), although it named 166 differing points. The fault
+proved the ECO netlist equal to the ECO synthesis in 24 s. Run by hand on
+the same two kinds of faulty copy of the first layout's ECO netlist (108
+groups, before the row cover), it ended undecided on both: without a reset
+it found no relation between the registers (45 s), and with both resets
+named it used its search budget (577 s), although it named 166 differing
+points. The fault
 shows only once a score has passed the scorer, far deeper than the search
 goes. The inverted ``tc_in_ready`` is refuted by the layout step as before.
 
-Figures
--------
+Whole run at 9489e80
+--------------------
 
-The figures of the flow's last layout, before the whole run (the whole
-run's figures follow in the section below):
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of 9489e80 with
+an empty build folder, on a machine with 15 cores and 47 GB, from 23:29.
+It rebuilt both revisions, ran the project's own checks, which all passed,
+and the base revision's whole sign-off run, which ended SIGNOFF PASS at
+01:07 (console excerpt in ``signoff/9489e80-record.txt``). The ECO
+revision's own steps then passed: the scan shift through 20 of 20 chains,
+``make check-frozen`` (20 macros, both supply nets with their vias, 16,278
+registers and 2,124 clock gates as in the base), ``make eco-masks``,
+``make check-spares-eco`` (52 spares used, 2,314 free, none added, removed,
+moved or resized) and the three equivalence steps (24 s, 19 s and 0 s).
+The ECO revision's whole sign-off run followed; its verdict is given below once it has ended.
+In the same checkout ``make eco-equivalence-fails`` refuted all three
+faulty copies (the inverted ``tc_in_ready`` by the layout step in 33 s,
+``spare_g35_NOR2x1_1`` made a NAND2 and ``spare_g36_AO21x1_0`` with A1 and
+B exchanged by the patch step in 1 s each), and ``make check-spares-fails``
+refused all four bad copies of the base layout. ``make boundary-compare``
+against the power-grid DEF of release 1.1 (``make power`` in a clone of
+0b63faa) found the outline, the 629 pins, both supply nets' wiring and the
+20 macro places of both revisions identical, and its self-test found a
+moved pin and a moved macro.
 
 ================================== ============== ==============
-Figure                             release 1.1    this layout
+Figure                             release 1.1    9489e80
 ================================== ============== ==============
 spares (with tie cells)            none           2,366 (2,548)
 routed cells, spares apart         70,919         70,961
 hold buffers and delay cells       3,584          3,700
-setup, core_clk, SS (flow, sign-   +119.8 ps      +88.0 ps
-off's extraction)
-hold, SS / FF (same)               +9.2 / +5.8 ps +20.9 / +6.0 ps
-power (sign-off, power check       159.3 mW       160.6 mW
-alone)
+setup, func, SS                    +119.8 ps      +88.3 ps
+hold, SS / TT / FF                 +9.2 / +10.3 / +20.9 / +10.7 /
+                                   +5.8 ps        +5.3 ps
+IR drop, VDD / VSS                 0.79% / 2.01%  0.79% / 2.01%
+worst slew, SS                     0.291 ns       0.297 ns
+SLVT share (spares counted)        9.5%           14.3%
+power                              159.3 mW       160.6 mW
 ECO cells added / moved            38 / 2         0 / 0
 ECO spares used                    none           52 of 2,366
 ECO nets rerouted                  122            119
+ECO masks changed                  all            M1 to M6, V1 to V5
 ================================== ============== ==============
 
 Power misses its bar of 159.8 mW (release 1.1's 159.3 mW and 0.5 mW) by
-0.8 mW. The standard cells draw 17.4 mW against 16.1 mW in release 1.1:
-the clock tree 6.6 mW, which balances the 182 spare flops with the
-registers, the flops and clock gates 7.2 mW, and the spare flops
-themselves 0.2 mW. The two tries that hung the spare flops on leaves
-instead of the tree failed the port skew bar, as the table above shows.
+0.8 mW. The standard cells draw 17.4 mW against 16.1 mW in release 1.1
+(sign-off's power table of the same layout): the clock tree 6.6 mW, which
+balances the 182 spare flops with the registers, the flops and clock gates
+7.2 mW, and the spare flops themselves 0.2 mW. The two tries that hung the
+spare flops on leaves instead of the tree failed the port skew bar, as the
+table in "Flow changes" shows. The release run and ``make handoff`` have
+not been run on this layout.
+
+Power trial
+-----------
+
+A fourth layout, not committed, hung the 104 spare flops that stand within
+15 um of a register of their clock on that register's leaf, gated or not,
+after the tree was built, and left the tree builder only the 78 far from
+every register. The tree's mean insertion at SS fell from 323 to 299 ps
+after the tree, and no port register left the skew bar. Sign-off's power
+check alone gave 159.82 mW, within 0.02 mW of the bar of 159.8 mW, but
+the layout moved enough to cost setup and the spare check:
+
+============================== ================ ================
+Figure                         spares as sinks  near spares on
+                               (this record)    registers' leaves
+============================== ================ ================
+power, sign-off                160.6 mW         159.82 mW
+setup, core_clk, SS            +88.0 ps         +46.0 ps
+hold, SS / FF                  +20.9 / +6.0 ps  +12.5 / +6.2 ps
+hold buffers and delay cells   3,700            4,846
+routed cells, spares apart     70,961           72,334
+cells beyond 30 um of a group  0                6 (30.05 to 30.62 um)
+============================== ================ ================
+
+The spare check also refused four spare flops whose scan enable the hold
+repair had moved behind a delay cell of the ``scan_en`` tree. The trial
+is the next step on power, with a cover reach a little under 22 um and a
+check that follows ``scan_en`` through delay cells.

@@ -11,10 +11,10 @@ clock and 1.0 GHz on its NoC clock, with `LANES` = 4.
 
 ![Floorplan of the routed block](runs/melksham_attn.png)
 
-The picture shows the routed block of release 1.1 (0b63faa), with its
-wires left out (`make picture`, which also draws the signal routes in
-runs/melksham_attn_routed.png). It was drawn at fcf8ba9, whose final DEF
-the release run rebuilt with the same checksum. The K banks stand along the north edge and
+The picture shows the routed block with its spare cells, from the whole
+run at 9489e80 (section "Toward release 1.2"), with its wires left out
+(`make picture` in that run's checkout, which also draws the signal routes
+in runs/melksham_attn_routed.png). The K banks stand along the north edge and
 the V banks along the south edge, each pair facing across the channel that
 holds its pins. The query buffers are placed on the west edge, the NoC FIFO
 in the north-west corner and the pooled-key macro on the east edge, and the
@@ -37,6 +37,72 @@ steps) and `melksham_attn_eco` ended SIGNOFF PASS under the release bars
 `make handoff` then wrote both revisions' views there
 (runs/014-release.rst). Release 1.0 passed the same way from cfec6f9, in
 one command (runs/012-release.rst).
+
+## Toward release 1.2: spare cells and a metal-only ECO
+
+Release 1.2 takes the ECO revision as a metal-only change, so that the
+next tape-out can reuse the base revision's cell masks. The base layout
+now holds 182 groups of spare cells (2,366 spares, 3.3% of the routed
+cells), and the ECO stage maps its logic onto them and rewires them
+without adding, removing, moving or resizing a cell (runs/015-spares.rst;
+specification, section "Spare cells"). The RTL, ECO patch, testbench,
+cases and reference model are those of release 1.1. Release 1.2 has not
+been made yet: the whole run of both revisions at 9489e80 is its record
+run (section "Targets and results of the spare layout"), and the release
+run, `make handoff` and `make boundary-compare` against release 1.1 are
+still to come. The changes are:
+
+- `flow/spares.tcl` places the groups after the first global placement, by
+  query: a 22 um grid, a 12 um grid over the selector and the gather
+  sequencer where the known ECO lands, and more groups wherever a sample
+  of the rows lies further than 22 um from one. A group holds two
+  inverters, NAND2 and NOR2, a buffer, AO21, OA21, AO22 (the multiplexer,
+  since the kit has none), XOR2, a hold delay cell and a scan flop, with a
+  tie cell for their inputs. `make check-spares` holds the routed layout
+  to the plan and to the 30 um reach, and `make cell-classes` counts the
+  spares apart.
+- The spare flops are sinks of the clock tree, in the scan chains of their
+  clock, and never at a chain's end. The scan-out buffers are kept through
+  repair.
+- The ECO stage synthesizes the changed logic onto the spare types alone,
+  gives each gate the nearest free spare of its type, and routes only the
+  changed nets on M2 to M5 while every other net keeps its wires. Its
+  sign-off configuration keeps `base_layers` and the masks V6 to V9 and M7
+  to M9; `make eco-masks` lists the masks that change.
+- The ECO equivalence has a third step, the patch as the layout wires it
+  against the patch logic, which refutes a spare of the wrong function and
+  a swapped input (`make eco-equivalence-fails`).
+- The hand-off adds timing models of the shift mode and the spare list.
+
+## Targets and results of the spare layout
+
+Figures come from the whole run `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of 9489e80 (runs/015-spares.rst, section "Whole run at
+9489e80") unless the row names another run. That run is not a release run,
+so release 1.1 stays the signed-off release.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Base revision, whole sign-off run | SIGNOFF PASS | PASS, 27 checks | whole run at 9489e80 |
+| Setup, func, SS | at least +35 ps | +88.3 ps (shift +851.4 ps) | whole run at 9489e80 |
+| Hold, SS / TT / FF | 0 or more | +20.9 / +10.7 / +5.3 ps | whole run at 9489e80 |
+| Hold buffers and delay cells | at most 5,300 | 3,700 (spares apart) | `make cell-classes` on the layout of 9489e80 |
+| Routed cells, spares, taps and fill apart | at most 77,000 | 70,961 | `make check-spares` and `make cell-classes`, same layout |
+| Spares | at least 1% of routed cells | 2,366 (3.3%) in 182 groups, with 182 tie cells | `make check-spares` in the whole run at 9489e80 |
+| Reach of a complete group | every cell within 30 um | all 70,961, farthest 24.6 um | `make check-spares` in the whole run at 9489e80 |
+| Power | within 0.5 mW of 159.3 mW | 160.6 mW, not met | whole run at 9489e80 |
+| IR drop per rail | at most 3% | VDD 0.79%, VSS 2.01% | whole run at 9489e80 |
+| Slew, DRC, LVS | as in release 1.1 | 0 pins over (worst 0.297 ns), DRC and LVS pass | whole run at 9489e80 |
+| Scan shift, 20 chains with the spare flops | every chain | 20 of 20 on both revisions' routed netlists | `make scan-shift-final` and `make scan-shift-eco` in the whole run at 9489e80 |
+| Four-state run | no unknown control output | pass | `make fourstate` in the whole run at 9489e80 |
+| Outline, pins, supply nets, macro places | as in release 1.1 | identical in both revisions | `make boundary-compare` on that run's layouts against `make power` at 0b63faa |
+| ECO revision, whole sign-off run | SIGNOFF PASS | not finished when this table was written; see runs/015-spares.rst | whole run at 9489e80 |
+| ECO cells added, removed, moved, resized | none (metal only) | 0, fill included | frozen check (`base_layers`) and `make eco-masks`, whole run at 9489e80 |
+| ECO spares used | listed against those free | 52 of 2,366 (INVx2 11, NAND2x1 14, NOR2x1 10, AO21x1 7, AO22x1 7, XOR2x1 2, OA21x2 1) | `make check-spares-eco`, whole run at 9489e80 |
+| ECO masks changed | aim: M6 and above kept | M1 to M6 and V1 to V5 changed; V6 to V9 and M7 to M9 kept | `make eco-masks`, whole run at 9489e80 |
+| ECO nets rerouted | listed | 119 | `make eco-masks`, whole run at 9489e80 |
+| ECO equivalence, three steps | proved | layout against synthesis 24 s, synthesis against RTL 19 s, patch as wired 0 s | `make eco-equivalence`, whole run at 9489e80 |
+| ECO equivalence self-test | wrong function and swapped input refuted | refuted by the patch step; inverted output refuted by the layout step | `make eco-equivalence-fails` in the checkout of that run |
 
 ## Release 1.1: changes since release 1.0
 
@@ -106,7 +172,9 @@ run nothing large beside it. `make handoff` alone also builds both layouts
 and their views, but its manifests then read "not judged", and such views
 are not signed off. The flow changed after cfec6f9, so build release 1.0
 from its own commit. The commits after 0b63faa add `make
-boundary-compare` and change the run records and documents.
+boundary-compare`, and from 937114e on they build the spare layout and the
+metal-only ECO toward release 1.2. Build release 1.1, whose ECO adds and
+places cells, from its own commit.
 
 ## Targets and results of release 1.1
 
@@ -189,6 +257,18 @@ runs/014-release.rst.
 
 ## Open items
 
+- Release 1.2 is not made. The whole run at 9489e80 signed off the spare
+  layout, but the release run (`make signoff SIGNOFF_ARGS=--release` from
+  a clean checkout), `make handoff` on it and the release record are still
+  to come.
+- Power of the spare layout is 160.6 mW in the whole run at 9489e80,
+  against the bar of 159.8 mW (release 1.1's 159.3 mW and 0.5 mW). The
+  clock tree balances the 182 spare flops with the registers, which costs
+  about 0.6 mW on the tree and 0.2 mW on the spare flops. Two tries that
+  hung the spare flops on leaves failed the port skew bar; a third, with
+  the spare flops near a register on that register's leaf, read 159.82 mW
+  but cost setup and left six cells just beyond 30 um of a group
+  (runs/015-spares.rst, section "Power trial").
 - Power on the workload is 159.3 mW in the release run at 0b63faa,
   against release 1.1's target of 155 mW, which is left open after three
   attempts. Of it, 143.2 mW is the macros' (Liberty and the limits' stated
@@ -230,18 +310,31 @@ runs/014-release.rst.
   flush handshake is unreachable with legal stimulus.
 - The equivalence checker proves the ECO layout only through the ECO
   synthesis (`make eco-equivalence`). Run directly against the ECO RTL, it
-  gives no answer (runs/009-eco.rst). `make eco-equivalence-fails` shows
-  that the layout step refutes, with a trace, a copy of the ECO netlist
-  whose `tc_in_ready` output buffer is an inverter. A copy with one ECO
-  capture gate changed from AND to OR is not proved either, but it ends
-  undecided, not refuted: the gate loads a gather register that no reset
-  sets, and the copy differs only when that register powers up at 1 and a
-  whole group has passed, thousands of cycles deep. None of six other
-  single-gate changes to the ECO logic was refuted either.
-- The hand-off's timing models are written in func mode only, leave out
-  exceptions with `-through` or `-to`, and time the macros with their
-  typical views at every corner (doc/integration.rst, section "Timing
-  views").
+  gives no answer (runs/009-eco.rst). On the spare layout the layout step
+  still refutes a copy whose `tc_in_ready` output buffer is an inverter,
+  but ends undecided on a copy with one spare of the wrong function (a
+  NAND2 for a NOR2) and on one with two inputs of an AO21 spare exchanged,
+  in the fan-in of the selector's new list enable: without a reset it
+  finds no relation between the registers, and with the resets named it
+  uses its search budget, since the fault shows only once a score has
+  passed the scorer. The patch step catches both, as a combinational check
+  of the spares that the layout wires against the patch logic
+  (runs/015-spares.rst, section "Equivalence"), and the layout step proves
+  the patch logic itself.
+- The hand-off's timing models leave out exceptions with `-through` or
+  `-to`, and time the macros with their typical views at every corner
+  (doc/integration.rst, section "Timing views"). The shift models differ
+  from the func ones only where `scan_en` held at 1 changes a path, and
+  give `scan_en` no arc.
+- The metal-only ECO changes M6 as well as M1 to M5 and V1 to V5, against
+  the aim of M6 and above unchanged: two nets that lose pins to the patch
+  had M6 segments, and a net whose pins change is routed again whole
+  (runs/015-spares.rst, section "ECO on the spares").
+- In the ECO's scratch layout the router reports about 5,900 markers
+  between held nets, which stand in as special wires of the same shapes;
+  they are not counted, and it stops early on them, so a marker on a
+  routed net sends its gate to another spare. The ECO layout's own
+  routing and DRC are judged by sign-off.
 - The ECO revision's runs leave out `reset_noc` and `config_packets`,
   which drive the NoC side and the packet decoder that the ECO does not
   change, to stay within twelve runs.
