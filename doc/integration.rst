@@ -609,15 +609,15 @@ and 7, after the ranked blocks in slot order. The schedule and the cycle
 count of a group are those of the base revision. The RTL of the revision is
 the frozen RTL with the patch in ``eco/`` applied.
 
-From release 1.2 on, the ECO is a metal-only change on the routed base
-database. Its logic is mapped onto the base's spare cells, which it rewires
+In the layout toward release 1.2 (whole run at 9489e80), the ECO is a
+metal-only change on the routed base database. Its logic is mapped onto the base's spare cells, which it rewires
 together with the selector's list enable pin and the inputs of the 14 slot
 6 and 7 registers, and only the changed nets are routed, on M2 to M5, with
 every other wire kept as it was. No cell is added, removed, moved or
 resized, fill included. The ECO uses 52 of the 2,366 spares and routes 119
 nets, and its masks differ from the base's on M1 to M6 and V1 to V5 (run
 record *Spare cells and the metal-only ECO*). ``eco_changes.txt`` lists
-each added, removed, moved and resized cell, none from release 1.2 on,
+each added, removed, moved and resized cell, none in the metal-only ECO,
 then the new, removed, reconnected and rerouted nets. Fill cells are left
 out, and the header says whether the supply nets changed. The ECO stages
 of releases 1.0 and 1.1 added 38 cells and moved 2.

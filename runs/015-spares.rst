@@ -235,6 +235,10 @@ cells beyond 30 um of a group  0                6 (30.05 to 30.62 um)
 ============================== ================ ================
 
 The spare check also refused four spare flops whose scan enable the hold
-repair had moved behind a delay cell of the ``scan_en`` tree. The trial
-is the next step on power, with a cover reach a little under 22 um and a
-check that follows ``scan_en`` through delay cells.
+repair had moved behind a delay cell of the ``scan_en`` tree. A second
+trial, also not committed, took the cover reach to 21 um: 202 groups
+(2,626 spares), every cell within 30 um and the spare check passed, but
+power read 160.2 mW, with setup +49.9 ps at SS, hold +7.6 / +6.4 ps at
+SS / FF and 4,862 hold cells. The power of these layouts moves by some
+0.4 mW with the placement alone, so the bar of 159.8 mW needs a saving in
+the clock tree itself rather than in the spare flops' share of it.

@@ -267,8 +267,9 @@ runs/014-release.rst.
   about 0.6 mW on the tree and 0.2 mW on the spare flops. Two tries that
   hung the spare flops on leaves failed the port skew bar; a third, with
   the spare flops near a register on that register's leaf, read 159.82 mW
-  but cost setup and left six cells just beyond 30 um of a group
-  (runs/015-spares.rst, section "Power trial").
+  but cost setup and left six cells just beyond 30 um of a group, and the
+  same with more groups read 160.2 mW (runs/015-spares.rst, section
+  "Power trial").
 - Power on the workload is 159.3 mW in the release run at 0b63faa,
   against release 1.1's target of 155 mW, which is left open after three
   attempts. Of it, 143.2 mW is the macros' (Liberty and the limits' stated
