@@ -172,7 +172,13 @@ revision's own steps then passed: the scan shift through 20 of 20 chains,
 registers and 2,124 clock gates as in the base), ``make eco-masks``,
 ``make check-spares-eco`` (52 spares used, 2,314 free, none added, removed,
 moved or resized) and the three equivalence steps (24 s, 19 s and 0 s).
-The ECO revision's whole sign-off run followed; its verdict is given below once it has ended.
+The ECO revision's whole sign-off run then ended SIGNOFF PASS with 28
+checks at 02:37 (``signoff/9489e80-record-eco.txt``), 3 hours 8 minutes
+after the start. Its frozen check passed 13 of 13 items: ports, pins, pin
+order, outline, clock trees, ``base_layers`` (no cell added, removed,
+moved or resized, fill included) and the layers V6, M7, V7, M8, V8, M9 and
+V9. Its goals counted 0 cells added and 0 moved, and its figures equal the
+base's but for power (160.62 mW against 160.6 mW).
 In the same checkout ``make eco-equivalence-fails`` refuted all three
 faulty copies (the inverted ``tc_in_ready`` by the layout step in 33 s,
 ``spare_g35_NOR2x1_1`` made a NAND2 and ``spare_g36_AO21x1_0`` with A1 and

@@ -41,3 +41,4 @@ run,date,commit,stage,core_wns_ns,core_tns_ns,noc_wns_ns,hold_wns_ns,overflow,dr
 036-release,2026-12-22,0b63faa,signoff,0.1198,0.0,0.1637,0.0058,7,0,70919,11885.6,"make signoff --release from a clean checkout of 0b63faa (release 1.1): base SIGNOFF PASS (29 checks, record 18 of 18), power 159.32 mW, hold +9.2/+10.3/+5.8 ps at SS/TT/FF, IR 0.79% and 2.01%, final DEF as in 034; noc_clk from the final timing report on the same extraction; see 014-release.rst"
 037-release-eco,2026-12-22,0b63faa,signoff,0.1198,0.0,0.1637,0.0058,7,0,70957,11889.3,"ECO revision of release 1.1: make eco-signoff --release in the release checkout of 0b63faa, after the ECO run in 036 was ended by the out-of-memory killer: SIGNOFF PASS (30 checks, frozen 5 of 5, record 18 of 18, 38 cells added and 2 moved), power 159.34 mW, hold +9.2/+10.6/+5.8 ps, IR 0.79% and 2.01%; 1 h 36 min; see 014-release.rst"
 038-spares-record,2026-12-23,9489e80,signoff,0.0883,0.0,0.0980,0.0053,5,0,70961,12188.8,"make signoff --record from a clean checkout of 9489e80, base revision with 182 spare groups (2,366 spares and 182 tie cells, apart from the cell count; area with spares): SIGNOFF PASS (27 checks), hold +20.9/+10.7/+5.3 ps at SS/TT/FF, 3,700 hold cells, power 160.6 mW, IR 0.79% and 2.01%; noc_clk from the final timing report on the same extraction; see 015-spares.rst"
+039-spares-record-eco,2026-12-23,9489e80,signoff,0.0883,0.0,0.0980,0.0053,5,0,70961,12188.8,"ECO revision in the same make signoff --record run at 9489e80, a metal-only change on the spares: SIGNOFF PASS (28 checks, frozen 13 of 13 with base_layers and V6 to V9 and M7 to M9, 0 cells added and 0 moved), 52 spares used, 119 nets rerouted, power 160.62 mW, hold +20.9/+10.7/+5.3 ps, IR 0.79% and 2.01%; 3 h 8 min for both revisions; see 015-spares.rst"

@@ -48,9 +48,10 @@ without adding, removing, moving or resizing a cell (runs/015-spares.rst;
 specification, section "Spare cells"). The RTL, ECO patch, testbench,
 cases and reference model are those of release 1.1. Release 1.2 has not
 been made yet: the whole run of both revisions at 9489e80 is its record
-run (section "Targets and results of the spare layout"), and the release
-run, `make handoff` and `make boundary-compare` against release 1.1 are
-still to come. The changes are:
+run (section "Targets and results of the spare layout"), in which both
+revisions ended SIGNOFF PASS, and `make boundary-compare` found the
+boundary of both revisions identical to release 1.1's. The release run
+and `make handoff` are still to come. The changes are:
 
 - `flow/spares.tcl` places the groups after the first global placement, by
   query: a 22 um grid, a 12 um grid over the selector and the gather
@@ -96,7 +97,7 @@ so release 1.1 stays the signed-off release.
 | Scan shift, 20 chains with the spare flops | every chain | 20 of 20 on both revisions' routed netlists | `make scan-shift-final` and `make scan-shift-eco` in the whole run at 9489e80 |
 | Four-state run | no unknown control output | pass | `make fourstate` in the whole run at 9489e80 |
 | Outline, pins, supply nets, macro places | as in release 1.1 | identical in both revisions | `make boundary-compare` on that run's layouts against `make power` at 0b63faa |
-| ECO revision, whole sign-off run | SIGNOFF PASS | not finished when this table was written; see runs/015-spares.rst | whole run at 9489e80 |
+| ECO revision, whole sign-off run | SIGNOFF PASS | PASS, 28 checks; setup +88.3 ps (SS), hold +20.9 / +10.7 / +5.3 ps, IR 0.79% and 2.01%, power 160.6 mW | whole run at 9489e80 |
 | ECO cells added, removed, moved, resized | none (metal only) | 0, fill included | frozen check (`base_layers`) and `make eco-masks`, whole run at 9489e80 |
 | ECO spares used | listed against those free | 52 of 2,366 (INVx2 11, NAND2x1 14, NOR2x1 10, AO21x1 7, AO22x1 7, XOR2x1 2, OA21x2 1) | `make check-spares-eco`, whole run at 9489e80 |
 | ECO masks changed | aim: M6 and above kept | M1 to M6 and V1 to V5 changed; V6 to V9 and M7 to M9 kept | `make eco-masks`, whole run at 9489e80 |
