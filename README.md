@@ -371,8 +371,9 @@ floorplan, power grid, scan insertion and global placement with the
 floorplan and scan checks (and their failure on a turned bank), runs the
 scan shift test on the stitched netlist (and its failure on a broken
 chain and macro enable), proves the stitched netlist equal to the RTL, and
-runs sign-off's early checks on the placed design. It took 9 minutes
-at 4a8994e (12 of 12 steps), in a fresh clone with an empty HOME.
+runs sign-off's early checks on the placed design. It took 8.5 minutes
+at af9bb1c, with the spare stage in the flow (12 of 12 steps), in a fresh
+clone with an empty HOME.
 
 Other targets:
 
