@@ -230,8 +230,14 @@ noc_clk      1.000 ns    NoC port registers, FIFO write side and beat count.
                          A small tree at the north-west corner.
 ============ =========== ====================================================
 
-The clocks are asynchronous, and the block assumes no phase or frequency
-relation between them. The only paths between them are these:
+The clocks are asynchronous, and the block assumes no phase relation
+between them. noc_clk must run at no less than one eighth of the core_clk
+frequency: after a core reset the core side waits 32 core_clk cycles for
+the flush acknowledge to fall, which takes up to three noc_clk and three
+core_clk cycles (a noc_clk period below about 9.7 core_clk periods).
+There is no bound in the other direction beyond noc_clk's rated period.
+Either clock may stop outside its own reset; the block goes on when it
+restarts. The only paths between the clocks are these:
 
 * the NoC FIFO's Gray write pointer into the core domain and its Gray read
   pointer into the NoC domain,

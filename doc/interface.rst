@@ -16,7 +16,8 @@ Port           Dir   Width   Clock      Function
 ============== ===== ======= ========== ============================================
 core_clk       in    1                  core clock, 850 MHz
 core_rst_n     in    1       async      core domain reset, active low
-noc_clk        in    1                  NoC clock, 1.0 GHz, asynchronous to core_clk
+noc_clk        in    1                  NoC clock, 1.0 GHz, asynchronous to core_clk,
+                                        at least one eighth of the core_clk frequency
 noc_rst_n      in    1       async      NoC domain reset, active low
 tc_in_valid    in    1       core_clk   packet beat offered
 tc_in_ready    out   1       core_clk   packet beat accepted when both are high
@@ -47,7 +48,7 @@ Tensor-core packets
 -------------------
 
 Every packet on ``tc_in`` starts with a header beat, followed by as many
-payload beats as the header's count field gives.
+payload beats as the header's beats field gives.
 
 ============ =========== ==================================================
 Field        Bits        Meaning
@@ -71,7 +72,7 @@ Opcode       beats     Payload
 
 A packet with any other opcode, or with a known opcode and another beat
 count, is malformed. The block skips it whole (the header and the number
-of beats that its count field gives) and sets the sticky flag
+of beats that its beats field gives) and sets the sticky flag
 PACKET_ERROR. Packets are processed in arrival order.
 
 Query group payload
@@ -124,8 +125,9 @@ into a group's context when the decoder processes its query header and are
 reported in each of its result headers. A flag set by an earlier packet
 on ``tc_in`` is always seen by a later group. A KV_OVERFLOW is seen by a
 group whose header is accepted 1,000 or more core cycles after the
-dropped token's last beat was taken on ``noc_kv``, with no ``noc_kv`` beat
-taken in between.
+dropped token's last beat was taken on ``noc_kv``. Whether a FLAG_CLEAR
+clears the KV_OVERFLOW of a token whose last beat was taken less than
+1,000 core cycles before the FLAG_CLEAR is processed is free.
 
 Result beats
 ------------
@@ -214,8 +216,12 @@ KV clear against appends                     The clear falls between two tokens.
                                              arrive during the wait fall before it is free.
 Configuration write against groups           Takes effect for groups whose header comes later.
 POOL_SHIFT write with tokens cached          Dropped, POOL_SHIFT_DROPPED set.
-Query header with both query buffers in use  ``tc_in_ready`` is low until a buffer is free,
-                                             and the packets behind the header wait too.
+Query header with both query buffers in use  The decoder takes the header and at most one
+                                             more beat, then ``tc_in_ready`` is low until a
+                                             buffer is free, and the packets behind the
+                                             header wait too. The header is processed, and
+                                             the group's context copied, when the buffer is
+                                             free.
 NoC FIFO full                                ``noc_kv_ready`` is low. No beat is lost.
 NoC FIFO empty                               The core side waits. A token is never committed
                                              from part of its beats.
@@ -248,7 +254,9 @@ After either reset the NoC FIFO is emptied in both domains, and
 FIFO is empty. A NoC reset alone still commits a token whose 16 beats had
 reached the core side before the flush, a few tens of cycles after
 ``noc_kv_ready`` fell. Every other beat taken before ``noc_kv_ready`` fell
-is discarded, with its token. When ``noc_kv_ready``
+is discarded, with its token. So a NoC reset loses at most the last four
+tokens begun before ``noc_kv_ready`` fell, and the snapshot of a later
+group shows how many were committed. When ``noc_kv_ready``
 rises again, the NoC side discards further beats up to the next token
 boundary of its own beat count, which a core reset does not clear. So a
 sender that counts its beats from its own reset stays in step: the first
@@ -260,7 +268,9 @@ enters reset until one cycle after it leaves. At the ports this means
 that no transfer of a domain completes at any rising edge of its clock
 from the fourth after its reset input falls to the fourth after it
 rises. A beat can be taken at any later edge. The ``noc_kv`` port is also
-closed while the FIFO is flushed after a core reset.
+closed while the FIFO is flushed after a core reset: ``noc_kv_ready``
+falls within four ``core_clk`` and three ``noc_clk`` cycles after
+``core_rst_n`` falls.
 
 Scan
 ----

@@ -36,7 +36,7 @@ attn_softmax   online softmax in base 2, final rescale of each head
 attn_result    result packer, nine beats a head
 ============== ===================================================================
 
-``LANES`` is 8. It can be 4 or 16, which halves or doubles the lane
+``LANES`` is 4. It can be 8 or 16, which doubles or quadruples the lane
 work rate.
 
 Memories
@@ -158,8 +158,8 @@ block in token order. For each token that is not masked:
 3. ``s = SCORE_SCALE x z`` (FP32 multiply).
 4. ``y = s x LOG2E`` with LOG2E = 0x3FB8AA3B.
 5. ``Y`` is ``y x 65536`` truncated toward zero to an integer, limited to
-   ``[-2^31, 32767 x 65536]``. A NaN ``y`` gives ``-2^31``. A NaN ``y``
-   or a limited value sets the head's SCORE_CLAMPED flag. Only token
+   ``[-2^31, 32767 x 65536]``. A NaN ``y`` gives ``-2^31``. A NaN ``y``,
+   or a value beyond a limit, sets the head's SCORE_CLAMPED flag. Only token
    scores set the flag, never the end-of-head conversion below.
 6. ``c = ceil(Y / 65536)``, a 16-bit signed integer.
 
@@ -482,6 +482,12 @@ gather controller writes block 0 and the newest block, with their valid
 bits, into slots 6 and 7 of the group context as it takes the selection.
 The schedule, the masking of tokens at and above the snapshot and the
 cycle count of a group are unchanged.
+
+The slot logic alone, ``attn_eco_slots``, takes the selector's insert
+valid, block and last-score signals inverted (``insert_valid_n``,
+``insert_block_n``, ``insert_last_n``) and the snapshot (``count``), and
+returns the rank enable inverted (``rank_n``) and ``block0_used``,
+``newest_used`` and ``newest_block``.
 
 The frozen RTL stays as it is. The ECO revision's RTL is the frozen RTL
 with the patch ``eco/rtl.patch`` applied to a copy (``make eco-rtl``).
