@@ -231,10 +231,10 @@ noc_clk      1.000 ns    NoC port registers, FIFO write side and beat count.
 ============ =========== ====================================================
 
 The clocks are asynchronous, and the block assumes no phase relation
-between them. noc_clk must run at no less than one eighth of the core_clk
-frequency: after a core reset the core side waits 32 core_clk cycles for
-the flush acknowledge to fall, which takes up to three noc_clk and three
-core_clk cycles (a noc_clk period below about 9.7 core_clk periods).
+between them. noc_clk must run at no less than one third of the core_clk
+frequency, because a flush request that the core side raises while the
+acknowledge is still high (after a NoC reset, or again after its 32-cycle
+wait) lasts four core_clk cycles and must be sampled on noc_clk.
 There is no bound in the other direction beyond noc_clk's rated period.
 Either clock may stop outside its own reset; the block goes on when it
 restarts. The only paths between the clocks are these:

@@ -17,7 +17,7 @@ Port           Dir   Width   Clock      Function
 core_clk       in    1                  core clock, 850 MHz
 core_rst_n     in    1       async      core domain reset, active low
 noc_clk        in    1                  NoC clock, 1.0 GHz, asynchronous to core_clk,
-                                        at least one eighth of the core_clk frequency
+                                        at least one third of the core_clk frequency
 noc_rst_n      in    1       async      NoC domain reset, active low
 tc_in_valid    in    1       core_clk   packet beat offered
 tc_in_ready    out   1       core_clk   packet beat accepted when both are high
@@ -138,19 +138,19 @@ groups in the order of their query packets.
 
 Header beat:
 
-=========== ============ ==================================================
-Field       Bits         Meaning
-=========== ============ ==================================================
-tag         [15:0]       the group's tag
-head        [18:16]      head index 0 to 7
-count       [42:32]      token count used (the group's snapshot)
+=========== ============= ==================================================
+Field       Bits          Meaning
+=========== ============= ==================================================
+tag         [15:0]        the group's tag
+head        [18:16]       head index 0 to 7
+count       [42:32]       token count used (the group's snapshot)
 block_i     [53+6i:48+6i] block in selection slot i, i = 0 to 7 (0 if empty)
-slot_valid  [103:96]     bit i set when slot i holds a block
-flags       [111:104]    bits 0 to 2 the group's sticky flags, bit 3
-                         SCORE_CLAMPED for this head
-m           [159:128]    FP32 running max of the scaled score
-l           [191:160]    FP32 sum of e^(s - m)
-=========== ============ ==================================================
+slot_valid  [103:96]      bit i set when slot i holds a block
+flags       [111:104]     bits 0 to 2 the group's sticky flags, bit 3
+                          SCORE_CLAMPED for this head
+m           [159:128]     FP32 running max of the scaled score
+l           [191:160]     FP32 sum of e^(s - m)
+=========== ============= ==================================================
 
 Accumulator beat ``k`` (k = 1 to 8) holds dimensions ``8(k-1)`` to
 ``8(k-1)+7``. Dimension ``8(k-1)+i`` is an FP32 value at bits
